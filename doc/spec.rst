@@ -1,0 +1,429 @@
+==========================
+MCE block specification
+==========================
+
+The motion-compensated field-sequential decomposition engine (MCE) takes each
+1920x1080 frame that the display pipe leaves in DRAM, estimates one motion
+vector per 8x8 block of the half-resolution luma plane, and then warps each of
+the frame's six color fields (R, G, B, R, G, B) along those vectors to the
+field's display time. Each warped field is written back as eight bit-planes for
+the LCoS panel. The block is hardened flat on ASAP7 at 1.0 GHz with the aged
+slow corner of the 15-year automotive grade.
+
+The register map, the ports and the memory formats that software and the
+testbench see are in the interface specification. This document gives the
+function, the structure and the derivation of the main sizes.
+
+Names
+=====
+
+================================  ===============================================
+Item                              Name
+================================  ===============================================
+Top module and sign-off level     ``mce``
+Core clock and reset              ``clk`` (1.0 GHz), ``rst_n`` (active low)
+APB clock and reset               ``pclk`` (100 MHz, asynchronous), ``presetn``
+Modes                             ``func``, ``shift`` (both clocks at 100 MHz)
+Corners                           ``SS`` (aged copy), ``TT``, ``FF``
+Sizing parameter                  ``LANES`` (3 to 6)
+================================  ===============================================
+
+Units
+=====
+
+=====================  ======  ============================  ====================================================
+Module                 Clock   Memories                      Function
+=====================  ======  ============================  ====================================================
+``mce_apb``            pclk    none                          APB4 register file, interrupt, command port
+``mce_cdc``            both    none                          command and event handshakes, reset-state exchange
+``mce_sched``          clk     none                          engine start and done, field sequencer, frame register
+``mce_est_seq``        clk     none                          estimation fetch sequence (current block, refill)
+``mce_warp_seq``       clk     none                          warp fetch sequence (vectors, source tiles)
+``mce_axi_rd``         clk     none                          AXI4 read master, four streams by ARID
+``mce_axi_wr``         clk     none                          AXI4 write master, two streams by AWID
+``mce_window``         clk     16 x ``fakeram7_128x64``      search-window banks, refill writes, 512-bit reads
+``mce_sad``            clk     none                          window shift register, block registers, lane merge
+``mce_sad_lane``       clk     none                          64 absolute differences, adder tree, running best
+``mce_vsel``           clk     2 x ``fakeram7_256x32``       direction choice, smoothing, vector beats
+``mce_warp``           clk     2 x ``fakeram_256x64``        vector scaling, source-tile ring, bilinear resampler
+``mce_slicer``         clk     2 x ``fakeram_256x128``       corner turn, 256-bit plane words
+=====================  ======  ============================  ====================================================
+
+The memories sit behind the wrappers ``mce_sram_128x64``, ``mce_sram_256x32``,
+``mce_sram_256x64`` and ``mce_sram_256x128``. Each wrapper has a separate read
+request and write request, and the unit that owns it never raises both in one
+cycle, because the macros are single-port. Read data is registered in the
+wrapper and is valid two cycles after the read request. ``mce_clock_gate``
+holds the kit's integrated clock gate with its test enable on ``scan_en``.
+``mce_sync`` is a two-flop synchronizer and ``mce_reset_sync`` synchronizes a
+reset into its own clock domain.
+
+Every flip-flop has a synchronous reset or none. Every register bank with a load
+enable is clocked through an ``mce_clock_gate``.
+
+Estimation
+==========
+
+Frame geometry
+--------------
+
+The luma plane is 960x540 half-resolution pixels at reset. It is cut into
+8x8 blocks, ``W`` blocks wide and ``Hb = ceil(H / 8)`` block rows high, where
+``W`` (1 to 120) and ``H`` (1 to 544 rows) are the frame size register. At
+reset values this gives 120 x 68 blocks. Rows from ``H`` to ``8 Hb - 1`` are
+read as a copy of row ``H - 1``, for the current block and for the references.
+
+Search
+------
+
+Blocks are processed in raster order. For each block at ``(8 bx, 8 by)`` the
+previous frame (forward reference) is searched first and the next frame
+(backward reference) second. Each search covers ``dy`` from -16 to +16 and
+``dx`` from -32 to +32. The sweep takes ``dy`` in ascending order, and within a
+``dy`` row it evaluates ``LANES`` candidates a cycle, lane ``k`` taking
+``dx = -32 + LANES c + k`` in sweep cycle ``c``. A row takes
+``ceil(65 / LANES)`` cycles, so 17 at four lanes.
+
+The SAD of a candidate is the sum over the 64 pixels of
+``|cur(x, y) - ref(x + dx, y + dy)|``, 14 bits wide (at most 16,320).
+
+A candidate is valid when ``dx <= 32``, ``0 <= 8 bx + dx <= 8 W - 8`` and
+``0 <= 8 by + dy <= 8 Hb - 8``. Invalid candidates are skipped. The zero vector
+is always valid, so every search has a winner.
+
+The winner of a search is the valid candidate with the smallest key
+``(SAD, nonzero, dy, dx)``, compared in that order, where ``nonzero`` is 0 for
+the zero vector and 1 otherwise and ``dy``, ``dx`` compare as signed numbers.
+Thus the lowest SAD wins, the zero vector wins every tie it takes part in, and
+the first candidate in scan order wins the remaining ties. Each lane keeps the
+best of its own candidates with a 15-bit compare of ``(SAD, nonzero)`` that
+replaces the best only on a strictly smaller key, which keeps the first in scan
+order. The lane merge compares the full key.
+
+Direction choice
+----------------
+
+The forward winner ``(dyf, dxf)`` is converted to motion per frame as
+``m = (-dxf, -dyf)`` and the backward winner ``(dyb, dxb)`` as
+``m = (dxb, dyb)``. The direction is chosen by the smallest key
+``(SAD, nonzero, backward)``. A zero vector therefore wins an equal SAD in
+either direction, and the forward vector wins only the remaining ties.
+
+Smoothing
+---------
+
+The row memory holds the raw chosen vector of every block of the previous block
+row. A block of row 0 is not smoothed. A block of a later row whose chosen SAD is
+at most the smoothing threshold (``SMOOTH_SAD``) keeps its raw vector. Any other
+block takes, for each component separately, the median of five values: its own
+raw component twice and the raw components of the blocks above-left, above and
+above-right. A neighbour outside the frame (column -1 or column ``W``) is
+replaced by the block's own raw vector.
+
+The vector word written to DRAM holds the smoothed motion, the chosen SAD and the
+chosen direction. The row memory always keeps the raw vector, so a smoothed
+vector never feeds the smoothing of the row below.
+
+Fetch and window banks
+----------------------
+
+Each reference keeps its window in eight ``fakeram7_128x64`` banks. Bank ``b``
+holds the rows with ``y mod 8 = b``, and each 64-bit word holds 8 pixels, the
+lowest address pixel in bits 7:0. The window is loaded in chunks of 32 columns
+(one 256-bit beat per row). A chunk load of block row ``by`` fetches the rows
+``max(0, 8 by - 16)`` to ``min(8 Hb - 1, 8 by + 23)`` of columns ``32 c`` to
+``32 c + 31``, with rows at or past ``H`` read from row ``H - 1``. The chunks of
+a frame are loaded in sequence (block row by block row, ``c`` ascending), and the
+chunk with sequence number ``q`` occupies slot ``q mod 4``. The bank address of
+pixel ``(x, y)`` is ``{(y / 8) mod 8, slot, (x / 8) mod 4}``.
+
+Block ``bx`` needs the chunks ``bx / 4 - 1`` to ``(8 bx + 39) / 32`` that lie in
+the frame, at most three. A chunk is loaded as soon as its slot is free, so the
+next chunk is in place before the sweep needs it and the first two chunks of a
+block row are loaded during the last blocks of the row above. The refill of one
+reference writes its banks in the cycles in which the sweep does not read them.
+
+The current block is fetched as eight single-beat reads, one a row, and held in
+a 64-pixel register. The next block is fetched into a second register while the
+current one is searched.
+
+A ``dy`` row needs rows ``8 by + dy`` to ``8 by + dy + 7``, one from each bank,
+so one read of all eight banks returns a 512-bit slice of 8 rows by 8 pixels.
+The sweep reads the nine words of a row from column ``8 bx - 32`` upward into a
+shift register, which moves ``LANES`` pixels a cycle. The first words of the
+next ``dy`` row are read into a staging register while the current row ends, so
+rows follow each other without a gap.
+
+Throughput
+----------
+
+One direction takes ``33 ceil(65 / LANES)`` cycles, 561 at four lanes, and a
+block 1,122 plus a short drain. The target is at most ``1,150 x 4 / LANES``
+cycles a block on average, measured by the workload run. A full frame of 8,160
+blocks takes about 9.2M of the 16.7M cycles of a 60 Hz frame at four lanes.
+
+Vector output
+-------------
+
+Vectors are collected eight to a 256-bit beat and written as single-beat bursts
+to ``EST_VEC_BASE + by VEC_PITCH + 32 beat``. A row whose width is not a
+multiple of eight ends with a partial beat whose strobes cover only its vectors.
+The estimation done event is raised once the last write response of the frame
+has returned.
+
+Warp and slicer
+===============
+
+Field sequencing
+----------------
+
+A field is started by each synchronized rising edge of ``field_start`` while the
+warp is enabled (``CTRL.WARP_EN``). The field counter is 0 while the warp is
+disabled and counts every start, wrapping after 5. The frame descriptor is
+written by software into the pending registers and committed by the
+``COMMIT_FRAME`` command, which copies it into the core's pending descriptor. A
+counted start of field 0 moves a committed pending descriptor into the frame
+register. Each warp copies the frame register when it starts.
+
+A start that arrives while a field is being warped is counted and flagged (the
+overrun event and the overrun count). The running field completes and the late
+field is skipped, but the field counter still advances and a field-0 start still
+moves the pending descriptor.
+
+Displacement and resampling
+---------------------------
+
+Field ``f`` uses color plane R, G or B for ``f mod 3`` (0, 1, 2) and its
+display-time fraction ``t(f)``, an 8-bit register in 1/256 of a frame. The warp
+works on 16x16 full-resolution blocks, which match the estimation blocks. For a
+block with motion ``m`` (half-resolution pixels a frame) the displacement in
+1/8 full-resolution pixel is
+
+``d = (m t(f) + 8) >> 4``
+
+for each component, with an arithmetic shift, so ``|d| <= 510`` horizontally and
+``|d| <= 255`` vertically. The output pixel at ``(x, y)`` samples the source at
+``(8 x - dx, 8 y - dy)`` in 1/8 pixel. With ``sx = (8 x - dx) >> 3``,
+``fx = (8 x - dx) & 7`` and the same for ``y``, the four samples are read at
+columns ``sx`` and ``sx + 1`` and rows ``sy`` and ``sy + 1``, each coordinate
+clamped to the plane (``0`` to ``16 W - 1`` and ``0`` to ``2 H - 1``). The
+result is
+
+``p = (w00 P00 + w10 P10 + w01 P01 + w11 P11 + 32) >> 6``
+
+with ``w00 = (8 - fx)(8 - fy)``, ``w10 = fx (8 - fy)``, ``w01 = (8 - fx) fy``
+and ``w11 = fx fy``. Output rows 1080 to 1087 of the last block row are
+produced with the same clamps and written.
+
+Two horizontally adjacent pixels are produced a cycle, so a block takes 128
+cycles and a field of 8,160 blocks about 1.04M cycles. The target is at most
+135 cycles a block on average over a field, measured by the workload run.
+
+Source-tile ring
+----------------
+
+Each block needs 17 source rows of 17 pixels, which span at most three 8-pixel
+words a row. The warp sequencer fetches them as one burst a row (two beats
+where the span crosses a 32-byte boundary and the burst stays inside a 4 KB
+page, else two single beats) into the ring. Even source rows go to one
+``fakeram_256x64`` and odd rows to the other, so a bilinear pair reads one word
+from each. The ring holds several blocks ahead of the resampler, enough to cover
+a read latency of 500 cycles at full rate.
+
+The path from a ring read to the pixel pair's entry into the slicer's 16-pixel
+staging row takes at most 7 cycles: ring read, wrapper output register,
+resampler stages and staging row. The full row is written to the corner-turn
+memory in the next cycle. An assertion in the warp checks the 7-cycle bound.
+
+Bit-plane slicer
+----------------
+
+The slicer collects each output row of 16 pixels into a 128-bit word, the
+leftmost pixel in bits 7:0, and writes it to the corner-turn memory, so a block
+is 16 words. The two ``fakeram_256x128`` memories alternate by group of 16
+blocks. For plane ``k`` (0 is the least significant bit) of a block the slicer
+reads the block's 16 words and gathers bit ``k`` of every pixel into a 256-bit
+plane word, in which bit ``16 r + c`` is pixel ``(c, r)`` of the block. The
+eight plane words of a block go out as one 8-beat burst to
+``FIELD_BASE(f) + 256 n + 32 k`` for block index ``n = by W + bx``. Every base
+is 256-byte aligned, so no burst crosses a 4 KB page.
+
+The field done event is raised once the last write response of the field has
+returned.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, with no phase relation. In
+scan shift both run at 100 MHz. The configuration registers live in the ``pclk``
+domain and are quasi-static. Every command crosses by a four-phase request and
+acknowledge through ``mce_sync``, and the core captures the descriptor into its
+own registers when the synchronized request arrives, so the descriptor is a
+qualified crossing. The APB write of a command completes only when the
+acknowledge has returned, so software may change the descriptor registers as
+soon as the write completes.
+
+The core's events (estimation done, field done, field overrun, AXI error) cross
+back by a four-phase handshake each and set interrupt status bits. The overrun
+count and the number of the last started field travel as data held stable under
+their handshakes. The busy bits and ``CTRL.WARP_EN`` cross as single bits
+through ``mce_sync``.
+
+``field_start`` is synchronized by ``mce_sync`` and edge-detected. It must
+stay high and low for at least three ``clk`` cycles each.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by ``mce_reset_sync`` and acts
+synchronously. Each domain's synchronized reset state is also synchronized into
+the other domain, where it clears that side's half of every handshake.
+
+================  ==============================================================
+Reset             Effect
+================  ==============================================================
+``rst_n`` alone   The core stops at once. Both engines go idle, the frame,
+                  pending descriptor and field counter clear, outstanding AXI
+                  transfers are dropped (the interconnect is reset with
+                  ``rst_n``), and the AXI outputs are held idle. The APB side
+                  keeps its registers, shows ``STATUS.CORE_RESET``, withdraws a
+                  command in flight and completes it with PSLVERR, and answers
+                  every command or core status access with PSLVERR until the
+                  core is out of reset.
+``presetn`` alone The registers return to their reset values, ``irq`` falls and
+                  ``pready`` stays low. The core keeps running any estimation or
+                  field already started, drops the events it cannot deliver and
+                  accepts no new command until the APB side is out of reset.
+Both              Every flip-flop with a reset returns to its reset value.
+================  ==============================================================
+
+The minimum length of either reset is the longer of 64 ``clk`` cycles and
+4 ``pclk`` cycles, so 64 ns in the functional mode. This covers the two
+synchronizer stages of the reset in its own domain, the two stages of its copy
+in the other domain (30 ns at ``pclk``) and the withdrawal of a handshake in
+flight. While a domain is in reset, its ports accept no transfer: ``pready``
+stays low during ``presetn``, and the AXI valid and ready outputs stay low during
+``rst_n``.
+
+Scan
+====
+
+Full scan replaces every flip-flop with an ASAP7 ``SDFH`` cell, whose output QN
+inverts the chain. The flow stitches 32 chains of at most 500 flops by
+location. ``pclk`` flops have chains of their own, and no chain ends on the first
+stage of a synchronizer. The clock gates' test enable is ``scan_en``. The scan
+ports are declared in the RTL with ``scan_out`` tied low.
+
+Timing budget
+=============
+
+The slow corner is SS at 0.63 V and 100 C with the aged library copy (cell
+delays times 1.04). The constraints add 5% OCV early and late on cells and nets,
+so a late cell delay carries 9.2% in all. The SRAM views are typical only and
+take the 10% typical-view derate plus the aging 4%. Setup uncertainty is 30 ps
+and hold uncertainty 10 ps.
+
+Every SRAM output is registered in its wrapper before any logic (218 ps
+clock-to-output before derates, about 249 ps with them). Every SRAM input needs
+50 ps of setup and hold, so the SRAM clock pins are hung on the register tree
+early enough that their inputs need few hold buffers.
+
+The ports have the budgets of the requirements: AXI inputs arrive 400 ps and
+AXI outputs leave 450 ps into the 1,000 ps period, APB and ``irq`` 5.0 ns into
+the 10 ns period. Every AXI and APB output is driven from a flop. The R and B
+channel inputs are captured in flops before any logic. ``m_axi_arready``,
+``m_axi_awready`` and ``m_axi_wready`` drive only the load enables of their
+channel's two-entry output register.
+
+Internal interfaces
+===================
+
+Hierarchy
+---------
+
+``mce`` holds the two reset synchronizers, ``mce_apb``, ``mce_cdc``,
+``mce_sched``, ``mce_axi_rd``, ``mce_axi_wr`` and the two engines.
+``mce_est_engine`` holds ``mce_est_seq``, ``mce_window``, ``mce_sad`` (with
+``LANES`` copies of ``mce_sad_lane``) and ``mce_vsel``. ``mce_warp_engine`` holds
+``mce_warp_seq``, ``mce_warp`` and ``mce_slicer``. ``LANES`` is a parameter of
+``mce`` and of ``mce_est_engine``, 4 by default.
+
+Every core module takes ``clk``, the synchronized active-low reset ``rst_n`` and
+``scan_en`` (for its clock gates). Pulses are one ``clk`` cycle wide. Addresses
+inside the core are byte address bits 39:5 (35 bits, one 32-byte beat), and a
+base register value ``B`` is the beat address ``{B, 3'b000}``. A pitch value
+``P`` (11 bits) is the beat pitch, so row ``y`` of a plane starts at beat
+``{B, 3'b000} + y P``.
+
+Read streams
+------------
+
+``mce_axi_rd`` serves four streams (0 current block, 1 window refill, 2 source
+tile, 3 vectors). For stream ``s``:
+
+==================  =====  ======  ================================================
+Signal              Dir    Width   Function
+==================  =====  ======  ================================================
+``req_valid[s]``    in     1       read request
+``req_ready[s]``    out    1       request taken
+``req_addr[s]``     in     35      beat address
+``req_len[s]``      in     8       beats minus one
+``rsp_valid[s]``    out    1       a beat of stream ``s`` is on ``rsp_data``
+``rsp_ready[s]``    in     1       beat taken
+``rsp_data``        out    256     shared by all streams
+``rsp_last``        out    1       last beat of its burst
+==================  =====  ======  ================================================
+
+Requests are granted round-robin, one AR a cycle at most. ``rsp_valid`` is
+raised for one stream at a time. A stream may hold ``rsp_ready`` low, which fills
+the capture buffer and lowers RREADY, but it must raise it again without waiting
+for data of another stream. ``err`` pulses once for each R beat whose RRESP is
+not OKAY.
+
+Write streams
+-------------
+
+``mce_axi_wr`` serves two streams (0 vector beats, 1 plane words). For stream
+``s``:
+
+==================  =====  ======  ================================================
+Signal              Dir    Width   Function
+==================  =====  ======  ================================================
+``req_valid[s]``    in     1       burst request
+``req_ready[s]``    out    1       request taken
+``req_addr[s]``     in     35      beat address
+``req_len[s]``      in     8       beats minus one
+``dat_valid[s]``    in     1       next beat of the stream's granted burst
+``dat_ready[s]``    out    1       beat taken
+``dat_data[s]``     in     256
+``dat_strb[s]``     in     32
+``bdone[s]``        out    1       pulse for each B response of the stream
+==================  =====  ======  ================================================
+
+A stream presents the beats of a burst only after its request was taken, in
+request order. The master grants one burst at a time, issues its AW, then takes
+exactly ``len + 1`` beats from that stream and drives WLAST on the last.
+``err`` pulses once for each B response that is not OKAY.
+
+Engines
+-------
+
+``mce_est_engine`` takes ``start`` with the estimation descriptor
+(``cur_base``, ``prev_base``, ``next_base``, ``vec_base`` of 32 bits,
+``luma_pitch`` and ``vec_pitch`` of 11 bits, ``width`` of 7 bits, ``height`` of
+10 bits, ``smooth_sad`` of 14 bits), which is stable while ``busy``. It uses
+read streams 0 and 1 and write stream 0, holds ``busy`` until the frame is
+written, and pulses ``done`` when the last B response has returned. A
+``start`` while ``busy`` is ignored.
+
+``mce_warp_engine`` takes ``start`` with the field descriptor (``vec_base``,
+``plane_base``, ``out_base`` of 32 bits, ``plane_pitch`` and ``vec_pitch`` of 11
+bits, ``t`` of 8 bits, ``width``, ``height``), which is stable while ``busy``.
+It uses read streams 2 and 3 and write stream 1, and pulses ``done`` when the
+last B response of the field has returned.
+
+``mce_sched`` selects the field's plane base (``f mod 3``), output base and time
+from the frame register when it starts a warp.

@@ -427,3 +427,41 @@ last B response of the field has returned.
 
 ``mce_sched`` selects the field's plane base (``f mod 3``), output base and time
 from the frame register when it starts a warp.
+
+Memory wrappers
+---------------
+
+Each wrapper has these ports, with the address and data widths of its macro
+(``AW`` 7 or 8 bits, ``DW`` 32, 64 or 128 bits):
+
+==================  =====  ======  ================================================
+Signal              Dir    Width   Function
+==================  =====  ======  ================================================
+``clk``             in     1
+``rst_n``           in     1       synchronized core reset
+``scan_en``         in     1       test enable of the output register's clock gate
+``rd_en``           in     1       read request
+``rd_addr``         in     AW
+``wr_en``           in     1       write request, never together with ``rd_en``
+``wr_addr``         in     AW
+``wr_data``         in     DW
+``rd_data``         out    DW      registered; the word read two cycles after
+                                   ``rd_en``, held until the next read's word
+==================  =====  ======  ================================================
+
+The macro instance inside each wrapper is named ``u_macro``. The macro
+instances of the block are named as follows, so the floorplan finds them:
+
+=========================================  ======================
+Instance                                   Macro
+=========================================  ======================
+``u_est.u_window.g_bank[b].u_fwd.u_macro``  ``fakeram7_128x64``
+``u_est.u_window.g_bank[b].u_bwd.u_macro``  ``fakeram7_128x64``
+``u_est.u_vsel.u_row0.u_macro``, ``u_row1``  ``fakeram7_256x32``
+``u_wrp.u_warp.u_ring_even.u_macro``,       ``fakeram_256x64``
+``u_ring_odd``
+``u_wrp.u_slicer.u_turn0.u_macro``,         ``fakeram_256x128``
+``u_turn1``
+=========================================  ======================
+
+``mce_clock_gate`` has the ports ``clk``, ``en``, ``test_en`` and ``gclk``.

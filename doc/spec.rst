@@ -465,3 +465,15 @@ Instance                                   Macro
 =========================================  ======================
 
 ``mce_clock_gate`` has the ports ``clk``, ``en``, ``test_en`` and ``gclk``.
+
+Known limitations
+=================
+
+Each output block is warped with its own smoothed vector. Where an object moves
+into blocks whose own vector is zero (a bar moving on black), the part of the
+object that lands in those blocks is not drawn. The planned change selects each
+output block's vector from its 9x5 neighbourhood: the warp reads the vectors of
+the blocks up to four columns and two rows away, and takes the vector of a
+neighbour whose displaced block covers this block's centre, a moving vector
+before a zero one and the nearest neighbour first, else the block's own vector.
+It is not built yet.

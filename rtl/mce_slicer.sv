@@ -93,45 +93,45 @@ module mce_slicer (
       assert (pair_age <= 4'd7);
   end
 
-  // reader: plane k of a block gathers bit k of its 16 words
+  // reader: one pass over a block's 16 words gathers two planes
   logic [13:0] read_block;
-  logic [2:0]  read_plane;
+  logic [1:0]  read_pass;
   logic [3:0]  read_row;
-  logic [3:0]  planes_started;
-  logic [3:0]  planes_taken;
-  logic [3:0]  planes_in_flight;
+  logic        pass_busy;
   logic        write_next;
   logic        bank_next;
   logic        read_go;
   logic        read_q;
   logic        read_bank_q;
   logic [7:0]  read_addr_q;
-  logic [2:0]  read_plane_q;
+  logic [1:0]  read_pass_q;
+  logic        pass_end;
 
-  assign planes_in_flight = planes_started - planes_taken;
   assign write_next = pair_valid && pair_count == 3'd7;
   assign bank_next = write_block[4];
   assign read_go = read_block != turn_written
-    && (read_row != 4'd0 || planes_in_flight < 4'd2)
+    && (read_row != 4'd0 || !pass_busy)
     && !(write_next && bank_next == read_block[4]);
   assign turn_read_done = read_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       read_block <= 14'd0;
-      read_plane <= 3'd0;
+      read_pass <= 2'd0;
       read_row <= 4'd0;
-      planes_started <= 4'd0;
+      pass_busy <= 1'b0;
       read_q <= 1'b0;
     end else begin
       read_q <= read_go;
+      if (read_go && read_row == 4'd0)
+        pass_busy <= 1'b1;
+      else if (pass_end)
+        pass_busy <= 1'b0;
       if (read_go) begin
         read_row <= read_row + 4'd1;
-        if (read_row == 4'd0)
-          planes_started <= planes_started + 4'd1;
         if (read_row == 4'd15) begin
-          read_plane <= read_plane + 3'd1;
-          if (read_plane == 3'd7)
+          read_pass <= read_pass + 2'd1;
+          if (read_pass == 2'd3)
             read_block <= read_block + 14'd1;
         end
       end
@@ -141,7 +141,7 @@ module mce_slicer (
   always_ff @(posedge clk) begin
     read_bank_q <= read_block[4];
     read_addr_q <= {read_block[3:0], read_row};
-    read_plane_q <= read_plane;
+    read_pass_q <= read_pass;
   end
 
   // corner-turn memories
@@ -171,25 +171,30 @@ module mce_slicer (
     .rd_data (turn_data[1])
   );
 
-  // gather
-  logic        read_m;
-  logic        read_s;
-  logic        bank_m;
-  logic        bank_s;
-  logic [2:0]  plane_m;
-  logic [2:0]  plane_s;
+  // gather planes 2p and 2p + 1
+  logic         read_m;
+  logic         read_s;
+  logic         bank_m;
+  logic         bank_s;
+  logic [1:0]   pass_m;
+  logic [1:0]   pass_s;
   logic [127:0] word_s;
-  logic [15:0] plane_bits;
-  logic [255:0] gather;
-  logic [4:0]  gather_count;
-  logic        gather_full;
-  logic        gather_move;
-  logic        gather_clk;
-  logic        out_valid;
-  logic        beat_take;
-  logic        burst_open;
-  logic [2:0]  beat_count;
-  logic [2:0]  gather_plane;
+  logic [15:0]  low_bits;
+  logic [15:0]  high_bits;
+  logic [255:0] gather_low;
+  logic [255:0] gather_high;
+  logic [3:0]   gather_count;
+  logic         low_pending;
+  logic         high_pending;
+  logic         out_free;
+  logic         move_low;
+  logic         move_high;
+  logic         gather_clk;
+  logic         out_valid;
+  logic         beat_take;
+  logic         burst_open;
+  logic [2:0]   beat_count;
+  logic [1:0]   out_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,19 +209,16 @@ module mce_slicer (
   always_ff @(posedge clk) begin
     bank_m <= read_bank_q;
     bank_s <= bank_m;
-    plane_m <= read_plane_q;
-    plane_s <= plane_m;
+    pass_m <= read_pass_q;
+    pass_s <= pass_m;
   end
 
   assign word_s = bank_s ? turn_data[1] : turn_data[0];
 
   for (genvar c = 0; c < 16; c++) begin : g_bit
-    assign plane_bits[c] = word_s[8*c + plane_s];
+    assign low_bits[c] = word_s[8*c + {pass_s, 1'b0}];
+    assign high_bits[c] = word_s[8*c + {pass_s, 1'b1}];
   end
-
-  assign beat_take = pln_dat_valid && pln_dat_ready;
-  assign gather_full = gather_count == 5'd16;
-  assign gather_move = gather_full && (!out_valid || beat_take);
 
   mce_clock_gate u_gather_gate (
     .clk     (clk),
@@ -226,24 +228,41 @@ module mce_slicer (
   );
 
   always_ff @(posedge gather_clk) begin
-    gather <= {plane_bits, gather[255:16]};
+    gather_low <= {low_bits, gather_low[255:16]};
+    gather_high <= {high_bits, gather_high[255:16]};
   end
+
+  assign beat_take = pln_dat_valid && pln_dat_ready;
+  assign out_free = !out_valid || beat_take;
+  assign move_low = low_pending && out_free;
+  assign move_high = !low_pending && high_pending && out_free;
+  assign pass_end = move_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      gather_count <= 5'd0;
-      gather_plane <= 3'd0;
+      gather_count <= 4'd0;
+      low_pending <= 1'b0;
+      high_pending <= 1'b0;
+      out_pass <= 2'd0;
       out_valid <= 1'b0;
     end else begin
-      if (gather_move)
-        gather_count <= {4'd0, read_s};
-      else if (read_s)
-        gather_count <= gather_count + 5'd1;
+      if (read_s)
+        gather_count <= gather_count + 4'd1;
 
-      if (gather_move)
-        gather_plane <= gather_plane + 3'd1;
+      if (read_s && gather_count == 4'd15)
+        low_pending <= 1'b1;
+      else if (move_low)
+        low_pending <= 1'b0;
 
-      if (gather_move)
+      if (read_s && gather_count == 4'd15)
+        high_pending <= 1'b1;
+      else if (move_high)
+        high_pending <= 1'b0;
+
+      if (move_high)
+        out_pass <= out_pass + 2'd1;
+
+      if (move_low || move_high)
         out_valid <= 1'b1;
       else if (beat_take)
         out_valid <= 1'b0;
@@ -254,13 +273,13 @@ module mce_slicer (
 
   mce_clock_gate u_out_gate (
     .clk     (clk),
-    .en      (gather_move),
+    .en      (move_low || move_high),
     .test_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    pln_dat_data <= gather;
+    pln_dat_data <= move_low ? gather_low : gather_high;
   end
 
   assign pln_dat_strb = 32'hffff_ffff;
@@ -272,14 +291,13 @@ module mce_slicer (
   logic [34:0] out_addr;
   logic addr_clk;
 
-  assign burst_request = gather_move && gather_plane == 3'd0;
+  assign burst_request = move_low && out_pass == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       pln_req_valid <= 1'b0;
       burst_open <= 1'b0;
       beat_count <= 3'd0;
-      planes_taken <= 4'd0;
     end else begin
       if (burst_request)
         pln_req_valid <= 1'b1;
@@ -291,10 +309,8 @@ module mce_slicer (
       else if (beat_take && beat_count == 3'd7)
         burst_open <= 1'b0;
 
-      if (beat_take) begin
+      if (beat_take)
         beat_count <= beat_count + 3'd1;
-        planes_taken <= planes_taken + 4'd1;
-      end
     end
   end
 
@@ -339,7 +355,7 @@ module mce_slicer (
   // checks
   always_ff @(posedge clk) begin
     if (rst_n && read_s)
-      assert (!gather_full || gather_move);
+      assert (!low_pending && !high_pending);
     if (rst_n && burst_request)
       assert (!pln_req_valid && !burst_open);
   end

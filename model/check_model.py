@@ -79,6 +79,15 @@ def candidates_stay_inside_frame():
                 expect(0 <= 8 * bx + winner.dx <= 8 * width - 8, "dx %d at bx %d" % (winner.dx, bx))
                 expect(0 <= 8 * by + winner.dy <= 8 * 3 - 8, "dy %d at by %d" % (winner.dy, by))
 
+    # black on grey matches equally everywhere inside the frame, so only a
+    # candidate outside it could beat the zero vector
+    current = np.zeros((19, 24), dtype=np.int32)
+    grey = np.full((19, 24), 200, dtype=np.int32)
+    blocks = model.estimate(current, grey, grey, width, 19, 0)
+    for row in blocks:
+        for block in row:
+            expect(block.forward == block.backward == Winner(64 * 200, 0, 0), "%s" % (block.forward,))
+
 
 @check
 def candidates_beyond_plus_32_are_skipped():
@@ -143,13 +152,15 @@ def direction_choice():
 
 @check
 def smoothing_threshold():
+    # the three middle blocks have static neighbours only, so smoothing would zero them
     zero = Choice(0, 0, 0, 0)
-    raw = [[zero, zero, zero],
-           [Choice(8, 0, 100, 0), Choice(8, 0, 101, 0), Choice(8, 0, 99, 1)]]
+    raw = [[zero] * 5,
+           [Choice(1, 1, 500, 0), Choice(8, 0, 100, 0), Choice(8, 0, 101, 0), Choice(8, 0, 99, 1),
+            Choice(1, 1, 500, 0)]]
     final = model.smooth(raw, 100)
-    got = [(v.mx, v.my) for v in final[1]]
+    got = [(v.mx, v.my) for v in final[1][1:4]]
     expect(got == [(8, 0), (0, 0), (8, 0)], "threshold row %s" % got)
-    expect(final[1][1].sad == 101 and final[1][2].backward == 1, "SAD and direction must stay raw")
+    expect(final[1][2].sad == 101 and final[1][3].backward == 1, "SAD and direction must stay raw")
 
 
 @check
@@ -543,8 +554,13 @@ def case_stress_mixes_kept_and_smoothed():
     case, blocks = estimated("stress")
     threshold = case.registers_a().smooth_sad()
     later = [block for row in blocks[1:] for block in row]
-    expect(any(block.raw.sad <= threshold for block in later), "no block under the threshold")
     expect(any(block.final != block.raw for block in later), "no block smoothed")
+    raw = [[block.raw for block in row] for row in blocks]
+    everywhere = [vector for row in model.smooth(raw, -1)[1:] for vector in row]
+    boundary = [block for block, median in zip(later, everywhere)
+                if block.raw.sad == threshold and median != block.raw]
+    expect(boundary and all(block.final == block.raw for block in boundary),
+           "no block at the threshold that smoothing would change")
 
 
 # committed files

@@ -337,8 +337,18 @@ def case_stress():
     width, height = case.width, case.height
     lumas = [rng.bytes((height, 8 * width)) for _ in range(3)]
     colors = [rng.bytes((2 * height, 16 * width)) for _ in range(3)]
+
+    # SMOOTH_SAD equals the SAD of a block that the median would change, so the
+    # case tells "at most" from "below"; the raw vectors do not depend on it
+    blocks = model.estimate(*lumas, width, height, 0)
+    raw = [[block.raw for block in row] for row in blocks]
+    median = model.smooth(raw, -1)
+    changed = sorted(raw[by][bx].sad for by in range(1, case.blocks_high) for bx in range(width)
+                     if median[by][bx] != raw[by][bx])
+    smooth_sad = changed[len(changed) // 2]
+
     case.regs_a = case.frame_size()
-    case.regs_a += case.estimation_regs(lumas, 96, 64, 4200)
+    case.regs_a += case.estimation_regs(lumas, 96, 64, smooth_sad)
     case.regs_a += [(PLANE_PITCH, 128)] + case.frame_regs(colors, random_vectors(rng, width, height), 128, 64)
     case.fields_a = 6
     return case

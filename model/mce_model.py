@@ -60,14 +60,6 @@ class Registers:
             raise ValueError("no register at 0x%03x" % offset)
         self.values[offset] = value & 0xFFFFFFFF
 
-    def copy(self):
-        other = Registers()
-        other.values = dict(self.values)
-        return other
-
-    def __getitem__(self, offset):
-        return self.values[offset]
-
     @property
     def width(self):
         return self.values[FRAME_SIZE] & 0x7F

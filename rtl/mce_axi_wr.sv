@@ -47,7 +47,10 @@ module mce_axi_wr (
   logic       grant_id;
   logic       grant;
   logic       aw_slot_free;
+  logic       aw_head_valid;
+  logic       aw_tail_valid;
   logic       w_slot_free;
+  logic       beat_open;
   logic       beat_push;
   logic       beat_last;
   logic       burst_clk;
@@ -67,12 +70,16 @@ module mce_axi_wr (
     req_ready[grant_id] = grant;
   end
 
+  // the beats of a burst wait while its AW sits behind another, so WVALID
+  // never comes ahead of the burst's own AWVALID
+  assign beat_open = burst_active & w_slot_free & !aw_tail_valid;
+
   always_comb begin
     dat_ready = '0;
-    dat_ready[burst_stream] = burst_active & w_slot_free;
+    dat_ready[burst_stream] = beat_open;
   end
 
-  assign beat_push = burst_active & w_slot_free & dat_valid[burst_stream];
+  assign beat_push = beat_open & dat_valid[burst_stream];
   assign beat_last = beat_count == burst_len;
 
   always_ff @(posedge clk) begin
@@ -109,8 +116,6 @@ module mce_axi_wr (
   end
 
   // AW output register, two entries
-  logic               aw_head_valid;
-  logic               aw_tail_valid;
   logic [AW_BITS-1:0] aw_head;
   logic [AW_BITS-1:0] aw_tail;
   logic [AW_BITS-1:0] aw_new;
@@ -176,8 +181,7 @@ module mce_axi_wr (
   // W output register, two entries
   logic              w_head_valid;
   logic              w_tail_valid;
-  logic [32:0]       w_head_control;
-  logic [255:0]      w_head_data;
+  logic [W_BITS-1:0] w_head;
   logic [W_BITS-1:0] w_tail;
   logic [W_BITS-1:0] w_new;
   logic              w_pop;
@@ -220,20 +224,11 @@ module mce_axi_wr (
 
   always_ff @(posedge w_head_clk) begin
     if (!rst_n) begin
-      w_head_control <= '0;
+      w_head <= '0;
     end else if (w_tail_valid) begin
-      w_head_control <= w_tail[288:256];
+      w_head <= w_tail;
     end else begin
-      w_head_control <= w_new[288:256];
-    end
-  end
-
-  // no reset on the data, which only WVALID qualifies
-  always_ff @(posedge w_head_clk) begin
-    if (w_tail_valid) begin
-      w_head_data <= w_tail[255:0];
-    end else begin
-      w_head_data <= w_new[255:0];
+      w_head <= w_new;
     end
   end
 
@@ -241,9 +236,9 @@ module mce_axi_wr (
     w_tail <= w_new;
   end
 
-  assign m_axi_wlast = w_head_control[32];
-  assign m_axi_wstrb = w_head_control[31:0];
-  assign m_axi_wdata = w_head_data;
+  assign m_axi_wlast = w_head[288];
+  assign m_axi_wstrb = w_head[287:256];
+  assign m_axi_wdata = w_head[255:0];
   assign m_axi_wvalid = w_head_valid;
 
   // B capture flops, ahead of any logic

@@ -83,7 +83,11 @@ module mce_est_engine #(parameter int LANES = 4) (
   logic                vsel_frame_written;
 
   // every read is a single beat
-  assert property (@(posedge clk) disable iff (!rst_n) (cur_rsp_valid | ref_rsp_valid) |-> rsp_last);
+  always @(posedge clk) begin
+    if (rst_n && (cur_rsp_valid || ref_rsp_valid)) begin
+      assert (rsp_last);
+    end
+  end
 
   mce_est_seq #(.LANES(LANES)) u_seq (
     .clk(clk),

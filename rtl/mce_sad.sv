@@ -292,7 +292,11 @@ module mce_sad #(parameter int LANES = 4) (
 
   // Issue throttling in the sequencer keeps a winner from arriving before the
   // previous block's pair was taken.
-  assert property (@(posedge clk) disable iff (!rst_n) merge_done |-> !(merge_dir ? bwd_valid : fwd_valid));
+  always @(posedge clk) begin
+    if (rst_n && merge_done) begin
+      assert (!(merge_dir ? bwd_valid : fwd_valid));
+    end
+  end
 
   logic [27:0] final_key;
 

@@ -122,13 +122,6 @@ module mce_vsel (
   logic [6:0] block_row;
   logic       frame_end;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || begin_frame)
-      frame_end <= 1'b0;
-    else if (store && column == last_column && block_row == last_block_row)
-      frame_end <= 1'b1;
-  end
-
   // row memories, ping-pong by block row
   logic        row_write;
   logic        row_read;
@@ -324,6 +317,13 @@ module mce_vsel (
   end
 
   // sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_frame)
+      frame_end <= 1'b0;
+    else if (store && column == last_column && block_row == last_block_row)
+      frame_end <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SELECT_WAIT;

@@ -43,15 +43,14 @@ module mce_window (
   assign entry_take[0] = refill_valid & ~entry_valid[0];
   assign entry_take[1] = refill_valid & entry_valid[0] & ~entry_valid[1];
 
-  always_comb begin
-    logic old_write;
-    logic young_write;
-    old_write = entry_valid[older] & ~(read_en & read_dir == entry_dir[older]);
-    young_write = entry_valid[~older] & ~(read_en & read_dir == entry_dir[~older])
-                & ~(old_write & entry_dir[older] == entry_dir[~older] & entry_bank[older] == entry_bank[~older]);
-    entry_write[older] = old_write;
-    entry_write[~older] = young_write;
-  end
+  logic [1:0] entry_open;
+  logic       same_bank;
+
+  assign entry_open[0] = entry_valid[0] & ~(read_en & read_dir == entry_dir[0]);
+  assign entry_open[1] = entry_valid[1] & ~(read_en & read_dir == entry_dir[1]);
+  assign same_bank = entry_dir[0] == entry_dir[1] && entry_bank[0] == entry_bank[1];
+  assign entry_write[0] = entry_open[0] & ~(older & entry_open[1] & same_bank);
+  assign entry_write[1] = entry_open[1] & ~(~older & entry_open[0] & same_bank);
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic         data_clk;

@@ -98,6 +98,7 @@ module mce_apb (
   // transfer phases
   logic        setup;
   logic        complete;
+  logic [5:0]  word_index;
   logic        known;
   logic        core_locked;
   logic        error_now;
@@ -111,12 +112,8 @@ module mce_apb (
   assign complete = psel & penable & pready;
   assign write_now = complete & pwrite & !pslverr;
 
-  always_comb begin
-    known = 1'b0;
-    if (paddr[11:8] == 4'd0) begin
-      known = (paddr[7:2] <= 6'd12) | ((paddr[7:2] >= 6'd16) & (paddr[7:2] <= 6'd29)) | (paddr[7:2] == 6'd32) | (paddr[7:2] == 6'd33);
-    end
-  end
+  assign word_index = paddr[7:2];
+  assign known = (paddr[11:8] == 4'd0) & ((word_index <= 6'd12) | ((word_index >= 6'd16) & (word_index <= 6'd29)) | (word_index == 6'd32) | (word_index == 6'd33));
 
   assign core_locked = core_reset & ((paddr == INDEX_CMD) | (paddr == INDEX_CORE_STATUS));
   assign error_now = !known | core_locked;
@@ -180,7 +177,7 @@ module mce_apb (
       INDEX_STATUS: read_value = {31'd0, core_reset};
       INDEX_IRQ_STATUS: read_value = {28'd0, irq_status};
       INDEX_CORE_STATUS: read_value = {overrun_count, 9'd0, field, 1'b0, frame_pending, warp_busy, est_busy};
-      default: read_value = word[paddr[7:2]];
+      default: read_value = word[word_index];
     endcase
   end
 

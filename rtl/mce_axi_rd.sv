@@ -171,6 +171,7 @@ module mce_axi_rd (
 
   // capture buffer
   logic [DEPTH-1:0][258:0] buffer_word;
+  logic [258:0]            head_word;
   logic [1:0]              write_index;
   logic [1:0]              read_index;
   logic [1:0]              count;
@@ -197,11 +198,12 @@ module mce_axi_rd (
     assign buffer_word[slot] = word;
   end
 
+  assign head_word = buffer_word[read_index];
   assign head_id_valid = count != 2'd0;
-  assign head_id = buffer_word[read_index][258:257];
+  assign head_id = head_word[258:257];
   assign beat_out = head_id_valid & rsp_ready[head_id];
-  assign rsp_last = buffer_word[read_index][256];
-  assign rsp_data = buffer_word[read_index][255:0];
+  assign rsp_last = head_word[256];
+  assign rsp_data = head_word[255:0];
 
   always_comb begin
     rsp_valid = '0;

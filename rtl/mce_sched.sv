@@ -272,8 +272,15 @@ module mce_sched (
   end
 
   // field descriptor, from the frame register a cycle after a take
-  logic       warp_clk;
-  logic [1:0] color;
+  logic             warp_clk;
+  logic [1:0]       color;
+  logic [2:0][31:0] frame_plane_base;
+  logic [5:0][31:0] frame_field_base;
+  logic [5:0][7:0]  frame_field_time;
+
+  assign frame_plane_base = frame.plane_base;
+  assign frame_field_base = frame.field_base;
+  assign frame_field_time = frame.field_time;
 
   always_comb begin
     case (launch_field)
@@ -303,11 +310,11 @@ module mce_sched (
       field <= '0;
     end else begin
       warp_vec_base <= frame.vec_base;
-      warp_plane_base <= frame.plane_base[color];
-      warp_out_base <= frame.field_base[launch_field];
+      warp_plane_base <= frame_plane_base[color];
+      warp_out_base <= frame_field_base[launch_field];
       warp_plane_pitch <= frame.plane_pitch;
       warp_vec_pitch <= frame.vec_pitch;
-      warp_t <= frame.field_time[launch_field];
+      warp_t <= frame_field_time[launch_field];
       warp_width <= frame.width;
       warp_height <= frame.height;
       field <= launch_field;

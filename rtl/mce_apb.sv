@@ -181,7 +181,7 @@ module mce_apb (
     endcase
   end
 
-  // response; only a command write waits
+  // response, held only by a command write
   logic read_clk;
 
   always_ff @(posedge pclk) begin

@@ -1,0 +1,143 @@
+module mce_tb_apb (
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic [11:0] paddr,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [31:0] pwdata,
+  output logic [3:0]  pstrb,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr,
+  input  logic        irq
+);
+
+  int errors;
+  int checks;
+  string first_error;
+
+  // setup phase and completion of the latest access
+  realtime setup_time;
+  realtime end_time;
+  int wait_limit = 3000;
+  int reset_edges;
+  bit hold_through_reset;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1) first_error = text;
+    if (errors <= 20) $display("error: apb: %s", text);
+  endfunction
+
+  initial begin
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    pstrb = '0;
+  end
+
+  // no transfer and no interrupt while the apb side is in reset
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      reset_edges++;
+      if (reset_edges > 3) begin
+        checks++;
+        if (pready) fail("PREADY high during presetn");
+        if (irq) fail("irq high during presetn");
+      end
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // Outputs change 1 ns after a rising edge and PREADY is sampled at the falling edge before the
+  // completing one, because assignments in an initial block are not deferred.
+  // one process performs every access, so that a call inlines to a few lines
+  bit request;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0] request_strobe;
+  logic [31:0] result_data;
+  logic result_error;
+  bit result_done;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (request);
+      result_data = '0;
+      result_error = 1'b0;
+      result_done = 1'b0;
+      @(posedge pclk);
+      while (!presetn && !hold_through_reset) @(posedge pclk);
+      #1;
+      setup_time = $realtime;
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = request_write;
+      paddr = request_address;
+      pwdata = request_write ? request_data : 32'h0;
+      pstrb = request_write ? request_strobe : 4'h0;
+      @(posedge pclk);
+      #1;
+      if (presetn || hold_through_reset) begin
+        penable = 1'b1;
+        waited = 0;
+        forever begin
+          @(negedge pclk);
+          if (!presetn && !hold_through_reset) break;
+          if (pready) begin
+            result_data = prdata;
+            result_error = pslverr;
+            @(posedge pclk);
+            result_done = 1'b1;
+            end_time = $realtime;
+            #1;
+            break;
+          end
+          waited++;
+          if (waited > wait_limit) begin
+            fail($sformatf("access to %h never completed", request_address));
+            break;
+          end
+        end
+      end
+      psel = 1'b0;
+      penable = 1'b0;
+      request = 0;
+    end
+  end
+
+  // done is 0 when presetn cut the access short
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        input logic [3:0] strobe, output logic [31:0] read_data,
+                        output logic error, output bit done);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    request = 1;
+    wait (!request);
+    read_data = result_data;
+    error = result_error;
+    done = result_done;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, output logic error);
+    logic [31:0] unused;
+    bit done;
+    access(1'b1, address, data, 4'hF, unused, error, done);
+    if (!done) error = 1'b1;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    bit done;
+    access(1'b0, address, 32'h0, 4'h0, data, error, done);
+    if (!done) error = 1'b1;
+  endtask
+
+endmodule

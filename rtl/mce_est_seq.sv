@@ -154,15 +154,17 @@ module mce_est_seq #(parameter int LANES = 4) (
     prev_origin <= {prev_base, 3'b000};
     next_origin <= {next_base, 3'b000};
     pitch <= luma_pitch;
-    pitch8 <= {7'd0, luma_pitch, 3'b000};
     last_line <= height - 10'd1;
-    last_row <= (height - 10'd1) | 10'd7;
-    last_block_row <= 7'((height - 10'd1) >> 3);
     last_column <= width - 7'd1;
-    last_chunk <= 5'((width - 7'd1) >> 2);
     chunks <= 5'((width - 7'd1) >> 2) + 5'd1;
     row_limit <= ((height - 10'd1) & ~10'd7) + 10'd16;
   end
+
+  // derived descriptor fields
+  assign pitch8 = {7'd0, pitch, 3'b000};
+  assign last_row = last_line | 10'd7;
+  assign last_block_row = last_line[9:3];
+  assign last_chunk = last_column[6:2];
 
   // frame state
   always_ff @(posedge clk) begin

@@ -37,7 +37,7 @@ module mce_sad #(parameter int LANES = 4) (
 );
 
   localparam int POSITIONS = LANES + 14;
-  localparam int LANE_DEPTH = 7;
+  localparam int LANE_DEPTH = 4;
 
   // window shift register
   // Rows are kept in bank order (row b holds the reference row y with

@@ -19,38 +19,55 @@ module mce_sad_lane (
 );
 
   logic        pipe_clk;
-  logic [7:0]  diff_q [64];
+  logic [7:0]  diff [64];
+  logic [9:0]  sum2 [16];
+  logic [11:0] sum4 [4];
   logic [8:0]  sum1_q [32];
-  logic [9:0]  sum2_q [16];
   logic [10:0] sum3_q [8];
-  logic [11:0] sum4_q [4];
   logic [12:0] sum5_q [2];
   logic [13:0] sad_q;
 
   mce_clock_gate u_pipe_gate (.clk(clk), .en(run), .test_en(scan_en), .gclk(pipe_clk));
 
   // absolute differences
-  always_ff @(posedge pipe_clk) begin
+  always_comb begin
     for (int i = 0; i < 64; i++) begin
       if (cur_pixels[8*i +: 8] > ref_pixels[8*i +: 8])
-        diff_q[i] <= cur_pixels[8*i +: 8] - ref_pixels[8*i +: 8];
+        diff[i] = cur_pixels[8*i +: 8] - ref_pixels[8*i +: 8];
       else
-        diff_q[i] <= ref_pixels[8*i +: 8] - cur_pixels[8*i +: 8];
+        diff[i] = ref_pixels[8*i +: 8] - cur_pixels[8*i +: 8];
     end
   end
 
-  // adder tree, one level a stage
+  // first add level
   always_ff @(posedge pipe_clk) begin
     for (int i = 0; i < 32; i++)
-      sum1_q[i] <= {1'b0, diff_q[2*i]} + {1'b0, diff_q[2*i+1]};
+      sum1_q[i] <= {1'b0, diff[2*i]} + {1'b0, diff[2*i+1]};
+  end
+
+  // two add levels a stage
+  always_comb begin
     for (int i = 0; i < 16; i++)
-      sum2_q[i] <= {1'b0, sum1_q[2*i]} + {1'b0, sum1_q[2*i+1]};
+      sum2[i] = {1'b0, sum1_q[2*i]} + {1'b0, sum1_q[2*i+1]};
+  end
+
+  always_ff @(posedge pipe_clk) begin
     for (int i = 0; i < 8; i++)
-      sum3_q[i] <= {1'b0, sum2_q[2*i]} + {1'b0, sum2_q[2*i+1]};
+      sum3_q[i] <= {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
+  end
+
+  always_comb begin
     for (int i = 0; i < 4; i++)
-      sum4_q[i] <= {1'b0, sum3_q[2*i]} + {1'b0, sum3_q[2*i+1]};
+      sum4[i] = {1'b0, sum3_q[2*i]} + {1'b0, sum3_q[2*i+1]};
+  end
+
+  always_ff @(posedge pipe_clk) begin
     for (int i = 0; i < 2; i++)
-      sum5_q[i] <= {1'b0, sum4_q[2*i]} + {1'b0, sum4_q[2*i+1]};
+      sum5_q[i] <= {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+  end
+
+  // final add
+  always_ff @(posedge pipe_clk) begin
     sad_q <= {1'b0, sum5_q[0]} + {1'b0, sum5_q[1]};
   end
 

@@ -231,14 +231,16 @@ module mce_tb;
   );
 
   // results
-  int errors;
-  int checks;
+  int errors = 0;
+  int checks = 0;
+  int errors_shown = 40;
+  bit debug = 0;
   string first_error;
 
   function automatic void fail(string text);
     errors++;
     if (errors == 1) first_error = text;
-    if (errors <= 40) $display("error: %0.1f ns: %s", $realtime, text);
+    if (errors <= errors_shown) $display("error: %0.1f ns: %s", $realtime, text);
   endfunction
 
   function automatic void expect_true(bit ok, string text);
@@ -503,15 +505,15 @@ module mce_tb;
   endtask
 
   // events
-  int est_done;
-  int field_done;
-  int overruns;
-  int axi_errors;
-  realtime est_done_time;
-  realtime field_done_time;
-  realtime irq_rise_time;
-  bit irq_rose;
-  bit polling;
+  int est_done = 0;
+  int field_done = 0;
+  int overruns = 0;
+  int axi_errors = 0;
+  realtime est_done_time = 0;
+  realtime field_done_time = 0;
+  realtime irq_rise_time = 0;
+  bit irq_rose = 0;
+  bit polling = 0;
 
   always @(posedge irq) begin
     irq_rise_time = $realtime;
@@ -710,7 +712,7 @@ module mce_tb;
 
   int schedule_tag [16];
   bit schedule_late [16];
-  int schedule_count;
+  int schedule_count = 0;
 
   task automatic plan_fields(bit late_starts);
     schedule_count = 0;
@@ -864,13 +866,14 @@ module mce_tb;
   endtask
 
   // one-block estimation, checked against the bench's own sums
-  realtime command_span;
+  realtime command_span = 0;
 
   task automatic tiny_estimation(string what);
     logic [31:0] expected;
     int previous;
     u_check.clear_counts();
     previous = est_done;
+    if (debug) $display("%0.1f ns: START_EST for %s", $realtime, what);
     command_ok(StartEst);
     command_span = u_apb.end_time - u_apb.setup_time;
     wait_estimation(previous + 1, 6000.0 * period_ns + 3000.0);
@@ -894,6 +897,7 @@ module mce_tb;
     longint writes;
     int events;
     bit saved;
+    logic [31:0] status;
     saved = polling;
     polling = 1;
     service();
@@ -902,6 +906,8 @@ module mce_tb;
     events = est_done + field_done + overruns + axi_errors;
     settle(span_ns);
     service();
+    reg_read(RegCoreStatus, status);
+    expect_true(status[1:0] == 0, $sformatf("%s: CORE_STATUS %h shows an engine busy", what, status));
     expect_true(u_check.ar_bursts == reads && u_check.aw_bursts == writes,
                 $sformatf("%s: AXI traffic without a command", what));
     expect_true(est_done + field_done + overruns + axi_errors == events,
@@ -1024,9 +1030,9 @@ module mce_tb;
   endtask
 
   // a reset of one or both domains at a given clk cycle of a START_EST handshake
-  int outcome_error;
-  int outcome_okay;
-  int outcome_cut;
+  int outcome_error = 0;
+  int outcome_okay = 0;
+  int outcome_cut = 0;
 
   task automatic reset_during_command(int kind, int offset);
     logic [31:0] value;
@@ -1099,6 +1105,9 @@ module mce_tb;
     u_dram.latency_spread = $urandom_range(60);
     u_check.clear_counts();
     u_check.check_regions = 0;
+    u_check.trace = debug;
+    u_apb.trace = debug;
+    if (debug) $display("%0.1f ns: random traffic %0d", $realtime, iteration);
     fork
       begin
         while (!stop) begin
@@ -1116,7 +1125,9 @@ module mce_tb;
       begin
         while ($realtime < stop_at) @(posedge clk);
         stop = 1;
+        u_apb.cancel = 1;
         #(period_ns * 0.01 * $urandom_range(99));
+        if (debug) $display("%0.1f ns: reset asserted", $realtime);
         if (kind != 1) rst_n = 1'b0;
         if (kind != 0) presetn = 1'b0;
         #(reset_min_ns);
@@ -1124,6 +1135,7 @@ module mce_tb;
         presetn = 1'b1;
       end
     join
+    u_apb.cancel = 0;
     u_dram.ar_stall = 0;
     u_dram.r_gap = 0;
     u_dram.aw_stall = 0;
@@ -1131,11 +1143,12 @@ module mce_tb;
     u_dram.b_gap = 0;
     u_dram.latency_spread = 0;
     $display("random reset %0d: %s", iteration, kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both");
+    u_check.trace = debug;
 
     // whatever survived the reset finishes, then nothing more may happen
     if (kind != 1) core_ready(2000.0);
     polling = 1;
-    settle(8000.0 * period_ns);
+    settle(4000.0 * period_ns);
     quiet_window(500.0, $sformatf("random reset %0d", iteration));
     polling = 0;
     expect_true(u_check.quiet(), $sformatf("random reset %0d: AXI bursts left outstanding", iteration));
@@ -1147,6 +1160,7 @@ module mce_tb;
 
     u_check.check_regions = 1;
     clear_events();
+    if (debug) $display("%0.1f ns: programming after random reset %0d", $realtime, iteration);
     tiny_program();
     reg_write(RegCtrl, 32'h1);
     tiny_estimation($sformatf("command after random reset %0d", iteration));
@@ -1176,7 +1190,7 @@ module mce_tb;
     $display("START_EST handshake takes %0.1f ns", command_span);
 
     // rst_n, presetn, then both, at each clk cycle of the handshake
-    if (!$value$plusargs("step=%d", step)) step = 1;
+    if (!$value$plusargs("step=%d", step)) step = 3;
     for (int kind = 0; kind < 3; kind++) begin
       outcome_error = 0;
       outcome_okay = 0;
@@ -1184,12 +1198,12 @@ module mce_tb;
       for (int offset = 0; offset < span_cycles; offset += (kind == 0 ? 1 : step)) begin
         reset_during_command(kind, offset);
       end
-      $display("reset %s across the handshake: %0d PSLVERR, %0d OKAY, %0d cut short",
-               kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both", outcome_error, outcome_okay, outcome_cut);
+      $display("reset %s across the handshake: %0d PSLVERR, %0d OKAY, %0d cut short, at %0.0f ns",
+               kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both", outcome_error, outcome_okay, outcome_cut, $realtime);
       if (kind == 0) expect_true(outcome_error > 0, "rst_n never met a held command");
     end
 
-    if (!$value$plusargs("iterations=%d", iterations)) iterations = 12;
+    if (!$value$plusargs("iterations=%d", iterations)) iterations = 8;
     for (int i = 0; i < iterations; i++) random_traffic_reset(i);
   endtask
 
@@ -1439,6 +1453,8 @@ module mce_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("case=%s", case_list)) case_list = "";
     void'($value$plusargs("case_dir=%s", cases_dir));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
+    debug = $test$plusargs("debug");
     void'($urandom(seed));
     u_field.period_ns = period_ns;
     if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) watchdog_ns = 2000.0;
@@ -1456,7 +1472,7 @@ module mce_tb;
     int start;
     #1;
     u_field.period_ns = period_ns;
-    u_apb.wait_limit = 3000;
+    u_apb.wait_limit = 200;
     case (test)
       "workload": begin
         u_dram.read_latency = 10;

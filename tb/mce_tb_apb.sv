@@ -13,21 +13,23 @@ module mce_tb_apb (
   input  logic        irq
 );
 
-  int errors;
-  int checks;
+  int errors = 0;
+  int checks = 0;
   string first_error;
 
   // setup phase and completion of the latest access
-  realtime setup_time;
-  realtime end_time;
-  int wait_limit = 3000;
-  int reset_edges;
-  bit hold_through_reset;
+  realtime setup_time = 0;
+  realtime end_time = 0;
+  int wait_limit = 200;
+  int reset_edges = 0;
+  bit hold_through_reset = 0;
+  bit cancel = 0;
+  bit trace = 0;
 
   function automatic void fail(string text);
     errors++;
     if (errors == 1) first_error = text;
-    if (errors <= 20) $display("error: apb: %s", text);
+    if (errors <= 20) $display("error: %0.1f ns: apb: %s", $realtime, text);
   endfunction
 
   initial begin
@@ -40,7 +42,15 @@ module mce_tb_apb (
   end
 
   // no transfer and no interrupt while the apb side is in reset
+  // edges since presetn rose; +apb_settle delays the first access after a reset for diagnosis
+  int active_edges = 0;
+  int settle_edges = 0;
+
+  initial if (!$value$plusargs("apb_settle=%d", settle_edges)) settle_edges = 0;
+
   always @(posedge pclk) begin
+    if (presetn) active_edges++;
+    else active_edges = 0;
     if (!presetn) begin
       reset_edges++;
       if (reset_edges > 3) begin
@@ -56,14 +66,14 @@ module mce_tb_apb (
   // Outputs change 1 ns after a rising edge and PREADY is sampled at the falling edge before the
   // completing one, because assignments in an initial block are not deferred.
   // one process performs every access, so that a call inlines to a few lines
-  bit request;
-  bit request_write;
+  bit request = 0;
+  bit request_write = 0;
   logic [11:0] request_address;
   logic [31:0] request_data;
   logic [3:0] request_strobe;
   logic [31:0] result_data;
-  logic result_error;
-  bit result_done;
+  logic result_error = 0;
+  bit result_done = 0;
 
   initial begin
     int waited;
@@ -73,7 +83,11 @@ module mce_tb_apb (
       result_error = 1'b0;
       result_done = 1'b0;
       @(posedge pclk);
-      while (!presetn && !hold_through_reset) @(posedge pclk);
+      while ((!presetn || active_edges < settle_edges) && !hold_through_reset) @(posedge pclk);
+      if (cancel) begin
+        request = 0;
+        continue;
+      end
       #1;
       setup_time = $realtime;
       psel = 1'b1;
@@ -106,6 +120,8 @@ module mce_tb_apb (
           end
         end
       end
+      if (trace) $display("%0.1f ns: APB %s %h %h done %0d error %0d", $realtime, request_write ? "write" : "read",
+                          request_address, request_write ? request_data : result_data, result_done, result_error);
       psel = 1'b0;
       penable = 1'b0;
       request = 0;

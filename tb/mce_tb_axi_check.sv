@@ -46,26 +46,27 @@ module mce_tb_axi_check (
   byte unsigned write_count [Beats];
 
   bit check_regions = 1;
+  bit trace = 0;
   bit check_attributes = 1;
   logic [3:0] expect_arcache = 4'h3;
   logic [2:0] expect_arprot = 3'h0;
   logic [3:0] expect_awcache = 4'h3;
   logic [2:0] expect_awprot = 3'h0;
 
-  int errors;
-  int checks;
+  int errors = 0;
+  int checks = 0;
   string first_error;
 
-  longint ar_bursts;
-  longint r_beats;
-  longint r_expected;
-  longint aw_bursts;
-  longint w_beats;
-  longint b_responses;
-  longint tag_bursts [16];
-  longint reset_cycles;
-  realtime first_read_time;
-  bit read_seen;
+  longint ar_bursts = 0;
+  longint r_beats = 0;
+  longint r_expected = 0;
+  longint aw_bursts = 0;
+  longint w_beats = 0;
+  longint b_responses = 0;
+  longint tag_bursts [16] = '{default: 0};
+  longint reset_cycles = 0;
+  realtime first_read_time = 0;
+  bit read_seen = 0;
 
   typedef struct {
     logic        id;
@@ -74,21 +75,21 @@ module mce_tb_axi_check (
   } burst_t;
 
   burst_t pending [$];
-  int     beat_index;
-  int     read_outstanding [4];
-  int     write_outstanding [2];
+  int     beat_index = 0;
+  int     read_outstanding [4] = '{default: 0};
+  int     write_outstanding [2] = '{default: 0};
 
-  logic         ar_held;
-  logic [52:0]  ar_payload;
-  logic         aw_held;
-  logic [51:0]  aw_payload;
-  logic         w_held;
+  logic         ar_held = 0;
+  logic [56:0]  ar_payload;
+  logic         aw_held = 0;
+  logic [55:0]  aw_payload;
+  logic         w_held = 0;
   logic [288:0] w_payload;
 
   function automatic void fail(string text);
     errors++;
     if (errors == 1) first_error = text;
-    if (errors <= 20) $display("error: axi: %s", text);
+    if (errors <= 20) $display("error: %0.1f ns: axi: %s", $realtime, text);
   endfunction
 
   function automatic void note(bit ok, string text);
@@ -163,9 +164,11 @@ module mce_tb_axi_check (
 
       // payload stable while valid and not ready
       if (ar_held) note(arvalid && {arid, araddr, arlen, arcache, arprot} == ar_payload,
-                        "AR changed or dropped before ARREADY");
+                        $sformatf("AR id %0d address %h length %0d changed to valid %0d id %0d address %h length %0d before ARREADY",
+                                  ar_payload[56:55], ar_payload[54:15], ar_payload[14:7], arvalid, arid, araddr, arlen));
       if (aw_held) note(awvalid && {awid, awaddr, awlen, awcache, awprot} == aw_payload,
-                        "AW changed or dropped before AWREADY");
+                        $sformatf("AW id %0d address %h changed to valid %0d id %0d address %h before AWREADY",
+                                  aw_payload[55], aw_payload[54:15], awvalid, awid, awaddr));
       if (w_held) note(wvalid && {wdata, wstrb, wlast} == w_payload,
                        "W changed or dropped before WREADY");
       ar_held <= arvalid && !arready;
@@ -177,6 +180,7 @@ module mce_tb_axi_check (
 
       // read address
       if (arvalid && arready) begin
+        if (trace) $display("%0.1f ns: AR %0d %h %0d", $realtime, arid, araddr, arlen);
         if (!read_seen) first_read_time = $realtime;
         read_seen = 1;
         ar_bursts++;
@@ -207,11 +211,13 @@ module mce_tb_axi_check (
         if (rlast && read_outstanding[rid] > 0) read_outstanding[rid]--;
       end
 
-      // write address
+      // write address; a burst counts as requested from the cycle its AW is first presented
+      if (awvalid && !aw_held) begin
+        pending.push_back('{awid, awaddr[20:5], int'(awlen)});
+      end
       if (awvalid && awready) begin
         aw_bursts++;
         write_outstanding[awid]++;
-        pending.push_back('{awid, awaddr[20:5], int'(awlen)});
         note(awaddr[4:0] == 0, $sformatf("AWADDR %h not 32-byte aligned", awaddr));
         note(awid ? awlen == 7 : awlen == 0, $sformatf("AWLEN %0d on stream %0d", awlen, awid));
         note(int'(awaddr[11:0]) + 32 * (int'(awlen) + 1) <= 4096,
@@ -228,7 +234,7 @@ module mce_tb_axi_check (
       if (wvalid && wready) begin
         w_beats++;
         if (pending.size() == 0) begin
-          fail("W beat before its AW");
+          fail("W beat before its AW was presented");
         end else begin
           burst = pending[0];
           beat = burst.beat + 16'(beat_index);

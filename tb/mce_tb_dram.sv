@@ -49,8 +49,8 @@ module mce_tb_dram (
   int b_latency = 2;
   bit interleave = 0;
 
-  int read_errors;
-  int write_errors;
+  int read_errors = 0;
+  int write_errors = 0;
 
   typedef struct {
     logic [1:0]  id;
@@ -71,12 +71,18 @@ module mce_tb_dram (
     longint      due;
   } response_t;
 
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0]  strobe;
+  } write_beat_t;
+
   read_burst_t  reads [$];
   write_burst_t writes [$];
+  write_beat_t  write_beats [$];
   response_t    responses [$];
-  int           read_progress [4];
-  int           write_progress;
-  longint       now;
+  int           read_progress [4] = '{default: 0};
+  int           write_progress = 0;
+  longint       now = 0;
 
   function automatic bit chance(int percent);
     return percent > 0 && $urandom_range(99) < percent;
@@ -167,12 +173,14 @@ module mce_tb_dram (
     end
   end
 
-  // write channels
+  // write channels; W beats may arrive before their AW is accepted, so they wait in a queue
   always @(posedge clk) begin
     logic [15:0] beat;
     logic [255:0] word;
+    write_beat_t data;
     if (!rst_n) begin
       writes.delete();
+      write_beats.delete();
       responses.delete();
       write_progress = 0;
       awready <= 1'b0;
@@ -185,12 +193,17 @@ module mce_tb_dram (
         writes.push_back('{awid, awaddr[20:5], int'(awlen)});
       end
       awready <= !chance(aw_stall);
+      if (wvalid && wready) begin
+        write_beats.push_back('{wdata, wstrb});
+      end
+      wready <= !chance(w_stall);
 
-      if (wvalid && wready && writes.size() > 0) begin
+      while (writes.size() > 0 && write_beats.size() > 0) begin
+        data = write_beats.pop_front();
         beat = writes[0].beat + 16'(write_progress);
         word = memory[beat];
         for (int i = 0; i < 32; i++) begin
-          if (wstrb[i]) word[8 * i +: 8] = wdata[8 * i +: 8];
+          if (data.strobe[i]) word[8 * i +: 8] = data.data[8 * i +: 8];
         end
         memory[beat] = word;
         if (write_progress == writes[0].len) begin
@@ -206,7 +219,6 @@ module mce_tb_dram (
           write_progress++;
         end
       end
-      wready <= !chance(w_stall);
 
       if (bvalid && bready) begin
         responses.pop_front();

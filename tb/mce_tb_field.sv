@@ -4,8 +4,8 @@ module mce_tb_field (
 );
 
   realtime period_ns = 1.0;
-  realtime rise_time;
-  int pulses;
+  realtime rise_time = 0;
+  int pulses = 0;
 
   initial field_start = 1'b0;
 

@@ -230,7 +230,7 @@ def estimated_case(case, lumas, colors, luma_pitch, plane_pitch, vec_pitch, smoo
 
 
 def case_workload():
-    case = Case("workload", 8, 24, seed=0x5E12A001)
+    case = Case("workload", 8, 64, seed=0x5E12A001)
     rng = case.rng
     layers = [
         layer(texture(rng, 96, 192), tile=True, vx=2, vy=1),

@@ -342,7 +342,7 @@ module mce_tb;
     return case_file($sformatf("expect_%s_f%0d.hex", frame == 0 ? "a" : "b", field));
   endfunction
 
-  // an expected file loads into both arrays; a beat is listed where the two agree
+  // the file is loaded over zeros and over ones, and a beat is listed where the two agree
   task automatic load_expect(string path, output bit found);
     found = file_exists(path);
     if (!found) begin
@@ -859,9 +859,11 @@ module mce_tb;
       for (int field = 0; field < fields_a; field++) check_unmoved(field);
     end
 
-    if (measure) begin
-      if (has_estimation && est_done > 0) $display("FIGURE block_cycles %0d", int'((est_done_time - est_start) / period_ns / blocks));
-      if (fields_run > 0) $display("FIGURE warp_block_cycles %0d", int'(warp_total / period_ns / (fields_run * blocks)));
+    if (has_estimation && est_done > 0) begin
+      $display("%0sblock_cycles %0d", measure ? "FIGURE " : "case ", int'((est_done_time - est_start) / period_ns / blocks));
+    end
+    if (fields_run > 0) begin
+      $display("%0swarp_block_cycles %0d", measure ? "FIGURE " : "case ", int'(warp_total / period_ns / (fields_run * blocks)));
     end
   endtask
 
@@ -1063,7 +1065,7 @@ module mce_tb;
     else if (error) outcome_error++;
     else outcome_okay++;
 
-    // with the core reset the estimation is gone; with only presetn it runs to its end or never starts
+    // a core reset stops the estimation, and with presetn alone it either runs to its end or never starts
     polling = 1;
     if (kind != 1) core_ready(2000.0);
     if (kind == 1 && started) begin
@@ -1344,7 +1346,8 @@ module mce_tb;
     reg_check(RegCoreStatus, 32'h0, 32'h0000_0077);
     reg_write(RegIrqStatus, 32'hF);
 
-    // a late start is counted, flagged and skipped; slow B responses keep field 1 running
+    // a late start is counted, flagged and skipped
+    // Slow B responses keep field 1 running until the late start has arrived.
     u_dram.b_latency = 200;
     u_check.clear_counts();
     u_field.pulse();

@@ -41,13 +41,13 @@ module mce_tb_apb (
     pstrb = '0;
   end
 
-  // no transfer and no interrupt while the apb side is in reset
-  // edges since presetn rose; +apb_settle delays the first access after a reset for diagnosis
+  // +apb_settle=N holds back the first access after presetn by N edges, for diagnosis only
   int active_edges = 0;
   int settle_edges = 0;
 
   initial if (!$value$plusargs("apb_settle=%d", settle_edges)) settle_edges = 0;
 
+  // no transfer and no interrupt while the apb side is in reset
   always @(posedge pclk) begin
     if (presetn) active_edges++;
     else active_edges = 0;
@@ -63,9 +63,9 @@ module mce_tb_apb (
     end
   end
 
-  // Outputs change 1 ns after a rising edge and PREADY is sampled at the falling edge before the
-  // completing one, because assignments in an initial block are not deferred.
-  // one process performs every access, so that a call inlines to a few lines
+  // One process performs every access, so that a call inlines to a few lines. Outputs change
+  // 1 ns after a rising edge and PREADY is sampled at the falling edge before the completing one,
+  // because assignments in an initial block are not deferred.
   bit request = 0;
   bit request_write = 0;
   logic [11:0] request_address;

@@ -211,7 +211,8 @@ module mce_tb_axi_check (
         if (rlast && read_outstanding[rid] > 0) read_outstanding[rid]--;
       end
 
-      // write address; a burst counts as requested from the cycle its AW is first presented
+      // write address
+      // A burst counts as requested from the cycle in which its AW is first presented.
       if (awvalid && !aw_held) begin
         pending.push_back('{awid, awaddr[20:5], int'(awlen)});
       end

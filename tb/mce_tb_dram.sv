@@ -88,7 +88,7 @@ module mce_tb_dram (
     return percent > 0 && $urandom_range(99) < percent;
   endfunction
 
-  // a wide shift, since a variable part-select of a 256-bit word expands into very large code
+  // a variable part-select of a 256-bit word expands into very large code in Verilator, so shift instead
   function automatic logic [7:0] read_byte(logic [20:0] address);
     logic [255:0] word;
     word = memory[address[20:5]] >> {address[4:0], 3'b000};
@@ -173,7 +173,8 @@ module mce_tb_dram (
     end
   end
 
-  // write channels; W beats may arrive before their AW is accepted, so they wait in a queue
+  // write channels
+  // W beats may arrive before their AW is accepted, so they wait in a queue.
   always @(posedge clk) begin
     logic [15:0] beat;
     logic [255:0] word;

@@ -22,6 +22,11 @@ proc library_files {corner} {
   return $files
 }
 
+# The kit's SIMPLE libraries carry timing groups on output pins, and the
+# typical-only SRAM views are read once for each corner.
+suppress_message STA 1212
+suppress_message STA 1140
+
 proc read_libraries {} {
   define_corners slow fast
   foreach corner {slow fast} kit_corner {SS FF} {
@@ -100,4 +105,16 @@ proc write_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb.tmp
   file rename -force $flow_dir/$name.odb.tmp $flow_dir/$name.odb
+}
+
+set failures 0
+
+proc check {condition message} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr failures
+  }
 }

@@ -298,14 +298,20 @@ def main():
         return 1
 
     failed = 0
+    aged = 0
+    capped = 0
     with multiprocessing.Pool(arguments.jobs) as pool:
         for path, counts, error in pool.imap_unordered(write_copy, [(path, arguments.dest) for path in files]):
             if error:
                 print(f"grade_libs: {error}", file=sys.stderr)
                 failed += 1
             else:
-                print(f"grade_libs: {os.path.basename(path)}: {counts[0]} delay tables aged, {counts[1]} limits capped")
-    return 1 if failed else 0
+                aged += counts[0]
+                capped += counts[1]
+    if failed:
+        return 1
+    print(f"grade_libs: {len(files)} libraries in {arguments.dest}, {aged} delay tables aged, {capped} limits capped")
+    return 0
 
 
 if __name__ == "__main__":

@@ -96,7 +96,9 @@ module mce_apb (
   endfunction
 
   // transfer phases
-  logic        setup;
+  // a transfer is answered from its first cycle seen out of reset, so an
+  // access whose setup cycle fell inside presetn still completes
+  logic        request;
   logic        complete;
   logic [5:0]  word_index;
   logic        known;
@@ -108,7 +110,7 @@ module mce_apb (
   logic        write_now;
   logic [31:0] read_value;
 
-  assign setup = psel & !penable;
+  assign request = psel & !pready & !waiting;
   assign complete = psel & penable & pready;
   assign write_now = complete & pwrite & !pslverr;
 
@@ -118,7 +120,7 @@ module mce_apb (
   assign core_locked = core_reset & ((paddr == INDEX_CMD) | (paddr == INDEX_CORE_STATUS));
   assign error_now = !known | core_locked;
   assign command_bits = pwdata[1:0] & {2{pstrb[0]}};
-  assign launch = setup & pwrite & (paddr == INDEX_CMD) & (command_bits != 2'b00) & !core_reset;
+  assign launch = request & pwrite & (paddr == INDEX_CMD) & (command_bits != 2'b00) & !core_reset;
 
   // read-write words
   logic [WORDS-1:0][31:0] word;
@@ -191,8 +193,8 @@ module mce_apb (
       waiting <= 1'b0;
       cmd_start <= 1'b0;
     end else begin
-      pready <= (setup & !launch) | (waiting & (cmd_done | cmd_fail));
-      pslverr <= setup ? error_now : (waiting & cmd_fail);
+      pready <= (request & !launch) | (waiting & (cmd_done | cmd_fail));
+      pslverr <= request ? error_now : (waiting & cmd_fail);
       waiting <= launch | (waiting & !cmd_done & !cmd_fail);
       cmd_start <= launch;
     end
@@ -200,7 +202,7 @@ module mce_apb (
 
   mce_clock_gate u_read_gate (
     .clk     (pclk),
-    .en      (setup | !rst_n),
+    .en      (request | !rst_n),
     .test_en (scan_en),
     .gclk    (read_clk)
   );

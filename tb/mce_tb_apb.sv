@@ -45,7 +45,10 @@ module mce_tb_apb (
   int active_edges = 0;
   int settle_edges = 0;
 
-  initial if (!$value$plusargs("apb_settle=%d", settle_edges)) settle_edges = 0;
+  initial begin
+    if (!$value$plusargs("apb_settle=%d", settle_edges)) settle_edges = 0;
+    trace = $test$plusargs("trace_apb");
+  end
 
   // no transfer and no interrupt while the apb side is in reset
   always @(posedge pclk) begin

@@ -741,7 +741,6 @@ module mce_tb;
     int late_issued;
     int done_before;
     bit running;
-    bit busy;
     logic [31:0] attribute;
 
     load_case(name);
@@ -800,6 +799,7 @@ module mce_tb;
           reg_read(RegCoreStatus, status);
           expect_true(status[2] == 1, "FRAME_PENDING not set by COMMIT_FRAME");
         end
+        if (running_tag > 6) expect_true(status[2] == 0, "FRAME_PENDING still set during frame B");
       end
 
       if (index < schedule_count && schedule_late[index]) begin
@@ -1065,6 +1065,9 @@ module mce_tb;
     else if (error) outcome_error++;
     else outcome_okay++;
 
+    // a core reset from the setup cycle on must fail the command
+    if (kind == 0 && offset == 0) expect_true(done && error, "START_EST completed without PSLVERR under rst_n from its setup cycle");
+
     // a core reset stops the estimation, and with presetn alone it either runs to its end or never starts
     polling = 1;
     if (kind != 1) core_ready(2000.0);
@@ -1096,7 +1099,7 @@ module mce_tb;
     bit done;
     bit stop;
 
-    kind = $urandom_range(2);
+    kind = iteration % 3;
     stop_at = $realtime + 100.0 + $urandom_range(3000);
     stop = 0;
     u_dram.ar_stall = $urandom_range(40);
@@ -1191,13 +1194,13 @@ module mce_tb;
     span_cycles = int'(command_span / period_ns) + 12;
     $display("START_EST handshake takes %0.1f ns", command_span);
 
-    // rst_n, presetn, then both, at each clk cycle of the handshake
+    // rst_n, then presetn, at each clk cycle of the handshake, then both at every third
     if (!$value$plusargs("step=%d", step)) step = 3;
     for (int kind = 0; kind < 3; kind++) begin
       outcome_error = 0;
       outcome_okay = 0;
       outcome_cut = 0;
-      for (int offset = 0; offset < span_cycles; offset += (kind == 0 ? 1 : step)) begin
+      for (int offset = 0; offset < span_cycles; offset += (kind == 2 ? step : 1)) begin
         reset_during_command(kind, offset);
       end
       $display("reset %s across the handshake: %0d PSLVERR, %0d OKAY, %0d cut short, at %0.0f ns",

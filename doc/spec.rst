@@ -25,7 +25,7 @@ Core clock and reset              ``clk`` (1.0 GHz), ``rst_n`` (active low)
 APB clock and reset               ``pclk`` (100 MHz, asynchronous), ``presetn``
 Modes                             ``func``, ``shift`` (both clocks at 100 MHz)
 Corners                           ``SS`` (aged copy), ``TT``, ``FF``
-Sizing parameter                  ``LANES`` (3 to 6)
+Sizing parameter                  ``LANES`` (3 to 6, set to 3)
 ================================  ===============================================
 
 Units
@@ -316,6 +316,33 @@ inverts the chain. The flow stitches 32 chains of at most 500 flops by
 location. ``pclk`` flops have chains of their own, and no chain ends on the first
 stage of a synchronizer. The clock gates' test enable is ``scan_en``. The scan
 ports are declared in the RTL with ``scan_out`` tied low.
+
+Sizes and margins
+=================
+
+``LANES`` is 3. The first synthesis at the aged SS corner gave 85,675
+instances at four lanes and 78,184 at three, about 7,500 a lane, so three
+lanes come nearest the planned 50,000 instances (design review R8). After the
+adder tree of each lane was registered every two levels instead of every level,
+the synthesis at three lanes gives 77,157 instances, of which 14,330 are
+flip-flops (13,676 on ``clk`` and 676 on ``pclk``), and 10,489 um2 of standard
+cells. The figures come from ``flow/report_synth.tcl`` on the synthesized
+netlist.
+
+At three lanes a dy row takes 22 cycles, a direction 726 and a block 1,452
+plus the drain, against the goal of 1,150 x 4 / 3 = 1,533 cycles. A full frame
+then takes about 11.9M of the 16.7M cycles, and the warp's 6.3M run
+concurrently.
+
+The core is sized for 56% utilization of all instance area, macros included:
+10,694 um2 of macros and the synthesized cells after scan replacement give
+21,844 um2, so the core is 241.866 x 161.190 um (3:2) and the die
+246.186 x 165.510 um with a 2.16 um margin. The window groups (47.4 x 86.4 um
+each) and the corner-turn pair fill the upper band, and the ring and vector
+memories stand in the lower band.
+
+Scan holds 13,676 ``clk`` flops on 28 chains and 676 ``pclk`` flops on two
+chains of their own, each at most 500 long, within the 32 chains.
 
 Timing budget
 =============

@@ -341,8 +341,8 @@ The core is sized for 56% utilization of all instance area, macros included:
 each) and the corner-turn pair fill the upper band, and the ring and vector
 memories stand in the lower band.
 
-Scan holds 13,676 ``clk`` flops on 28 chains and 676 ``pclk`` flops on two
-chains of their own, each at most 500 long, within the 32 chains.
+Scan holds 13,676 ``clk`` flops on 30 chains and 676 ``pclk`` flops on two
+chains of their own, 32 chains in all, each at most 500 long.
 
 Timing budget
 =============

@@ -1111,7 +1111,7 @@ module mce_tb;
     u_check.clear_counts();
     u_check.check_regions = 0;
     u_check.trace = debug;
-    u_apb.trace = debug;
+    u_apb.trace = u_apb.trace || debug;
     if (debug) $display("%0.1f ns: random traffic %0d", $realtime, iteration);
     fork
       begin
@@ -1148,7 +1148,6 @@ module mce_tb;
     u_dram.b_gap = 0;
     u_dram.latency_spread = 0;
     $display("random reset %0d: %s", iteration, kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both");
-    u_check.trace = debug;
 
     // whatever survived the reset finishes, then nothing more may happen
     if (kind != 1) core_ready(2000.0);

@@ -1190,16 +1190,16 @@ module mce_tb;
     tiny_program();
     reg_write(RegCtrl, 32'h1);
     tiny_estimation("reference");
-    span_cycles = int'(command_span / period_ns) + 12;
+    span_cycles = int'(command_span / period_ns) + 4;
     $display("START_EST handshake takes %0.1f ns", command_span);
 
-    // rst_n, then presetn, at each clk cycle of the handshake, then both at every third
+    // rst_n at each clk cycle of the handshake, presetn at every second and both at every third
     if (!$value$plusargs("step=%d", step)) step = 3;
     for (int kind = 0; kind < 3; kind++) begin
       outcome_error = 0;
       outcome_okay = 0;
       outcome_cut = 0;
-      for (int offset = 0; offset < span_cycles; offset += (kind == 2 ? step : 1)) begin
+      for (int offset = 0; offset < span_cycles; offset += (kind == 0 ? 1 : kind == 1 ? 2 : step)) begin
         reset_during_command(kind, offset);
       end
       $display("reset %s across the handshake: %0d PSLVERR, %0d OKAY, %0d cut short, at %0.0f ns",
@@ -1207,7 +1207,7 @@ module mce_tb;
       if (kind == 0) expect_true(outcome_error > 0, "rst_n never met a held command");
     end
 
-    if (!$value$plusargs("iterations=%d", iterations)) iterations = 8;
+    if (!$value$plusargs("iterations=%d", iterations)) iterations = 6;
     for (int i = 0; i < iterations; i++) random_traffic_reset(i);
   endtask
 

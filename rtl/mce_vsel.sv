@@ -275,8 +275,24 @@ module mce_vsel (
   mce_clock_gate u_beat_gate (.clk(clk), .en(store), .test_en(scan_en), .gclk(beat_clk));
 
   always_ff @(posedge beat_clk) begin
-    vec_dat_data[32*lane +: 32] <= {4'd0, backward, chosen_sad, out_y, out_x};
     beat_offset <= row_offset + 21'(column >> 3);
+  end
+
+  // one word register per lane, each loaded by its own gate
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic        slot_clk;
+    logic        slot_load;
+    logic [31:0] word;
+
+    assign slot_load = store & (lane == 3'(slot));
+
+    mce_clock_gate u_slot_gate (.clk(clk), .en(slot_load), .test_en(scan_en), .gclk(slot_clk));
+
+    always_ff @(posedge slot_clk) begin
+      word <= {4'd0, backward, chosen_sad, out_y, out_x};
+    end
+
+    assign vec_dat_data[32*slot +: 32] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -285,7 +301,7 @@ module mce_vsel (
     end else if (beat_sent) begin
       vec_dat_strb <= '0;
     end else if (store) begin
-      vec_dat_strb[4*lane +: 4] <= 4'hf;
+      vec_dat_strb <= vec_dat_strb | (32'hf << (4 * lane));
     end
   end
 

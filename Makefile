@@ -5,5 +5,25 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 
+SIGNOFF_JOBS ?= 8
+
 help:
-	@echo "targets: model-check, bench, synth, floorplan, place, ci-flow, signoff"
+	@echo "targets: test, model-check, bench, function-ci, synth, floorplan, place, ci-flow, early, picture"
+
+# function checks of every landing: lock, design, bench and mutants
+function-ci:
+	signoff run signoff/mce.toml --only lock,design,bench,mutants --out build/signoff_function -j $(SIGNOFF_JOBS)
+
+# constraints and taps on the database placed by ci-flow
+early: $(FLOW_DIR)/3_2_scan.odb
+	signoff run signoff/mce.toml --early $(FLOW_DIR)/3_2_scan.odb --out build/signoff_early -j $(SIGNOFF_JOBS)
+
+# placement picture for runs/
+picture: $(FLOW_DIR)/3_place.odb
+	$(STAGE_ENV) PICTURE_DB=$(FLOW_DIR)/3_place.odb PICTURE_BOXES=$(FLOW_DIR)/reports/boxes.txt \
+		$(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	$(PYTHON) flow/picture.py $(FLOW_DIR)/reports/boxes.txt $(FLOW_DIR)/reports/place.png
+
+test: model-check function-ci ci-flow early
+
+.PHONY: help function-ci early picture test

@@ -3,6 +3,7 @@ set lib_copy $::env(LIB_COPY)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set project_dir [file normalize [file dirname [info script]]/..]
 set_thread_count $::env(NUM_CORES)
+set stage_start [clock seconds]
 
 set memories {fakeram7_128x64 fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 set flavours {L SL}
@@ -102,9 +103,10 @@ proc slvt_share {} {
 }
 
 proc write_stage {name} {
-  global flow_dir
+  global flow_dir stage_start
   write_db $flow_dir/$name.odb.tmp
   file rename -force $flow_dir/$name.odb.tmp $flow_dir/$name.odb
+  puts "write_stage: $name.odb after [expr {[clock seconds] - $stage_start}] s"
 }
 
 set failures 0

@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {$instance_area / 0.56}]
 set core_width [expr {round(sqrt(1.5 * $core_area) / 0.054) * 0.054}]
 set core_height [expr {round($core_width / 1.5 / 0.27) * 0.27}]
-set margin 2.16
+# The margins (60 sites and 8 rows) keep the die at 3:2 as well.
+set margin_x 3.24
+set margin_y 2.16
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: instances %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
   $instance_area $core_width $core_height [expr {100.0 * $instance_area / ($core_width * $core_height)}]]

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 NUM_CORES ?= 8
-LANES ?= 4
+LANES ?= 3
 
 FLOW_RUN ?= lanes$(LANES)
 FLOW_DIR := build/flow/$(FLOW_RUN)
@@ -73,7 +73,8 @@ check-floorplan-broken: $(FLOW_DIR)/3_2_scan.odb | libs
 	if $(STAGE_ENV) CHECK_DB=$(FLOW_DIR)/broken.odb $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit \
 		flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_broken.log 2>&1; then \
 		echo "check_floorplan passed a broken floorplan"; exit 1; fi
-	grep -q "FAIL" $(FLOW_DIR)/logs/check_floorplan_broken.log
+	grep -q "FAIL: every macro has its planned orientation.*g_bank.2..u_fwd.u_macro R0" $(FLOW_DIR)/logs/check_floorplan_broken.log
+	grep -q "FAIL: every pin is on its planned edge.*psel" $(FLOW_DIR)/logs/check_floorplan_broken.log
 	@echo "check_floorplan rejected the broken copy:"
 	@grep "FAIL" $(FLOW_DIR)/logs/check_floorplan_broken.log
 

@@ -9,17 +9,17 @@ set_wire_rc -clock -layer M5
 
 set place_density 0.62
 
-# first pass without the pins, which are then placed next to their cells
+# A first pass without the pins gives the locations for the chains and the
+# scan enable tree, and then the pins are placed next to their cells.
 global_placement -skip_io -density $place_density
-source $project_dir/flow/pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
-
-# chains and their enable
 source $project_dir/flow/scan_stitch.tcl
 source $project_dir/flow/scan_enable_tree.tcl
 global_connect
+source $project_dir/flow/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density $place_density
+global_connect
 write_stage 3_2_scan
 
 estimate_parasitics -placement

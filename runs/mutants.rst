@@ -1,0 +1,40 @@
+Mutants on the integrated RTL
+=============================
+
+``signoff run signoff/mce.toml --only mutants`` drew 30 mutants over all
+modules and 20 in control logic, on the RTL at ``LANES`` = 3 after the vector
+beat fix (commit "Vector select: one gated word register per beat lane"). It
+took 498 s on six cores.
+
+==================  ========  ======  =========
+Draw                Caught    Bar     Verdict
+==================  ========  ======  =========
+All modules         27 of 30  26      pass
+Control logic       14 of 20  14      pass
+==================  ========  ======  =========
+
+The first attempt failed before any mutant was drawn: with no mutant on, the
+workload run failed on the RTL as Yosys reads it, because the vector beat was
+written through a part-select indexed by a register on the ungated clock. Only
+lane 0 of each beat came out right. The beat register was split into one gated
+word register per lane, and the RTL bench and the mutant flow then agreed.
+
+Survivors, each of which wants a sharper test:
+
+=====  ========  ===========================================================  ===========================================
+#      Draw      Mutant                                                       What would catch it
+=====  ========  ===========================================================  ===========================================
+8      all       ``u_axi_rd`` ``rsp_ready[0]`` stuck at 1 in the beat         current-block stream held off while its
+                 dispatch                                                     beats arrive (needs a stall on that stream)
+16     all       ``u_est.u_vsel.u_row0`` read valid stuck at 1                a row-memory read checked after an idle gap
+29     all       ``u_wrp.u_seq.vec_row_addr[17]`` stuck at 0                  a vector base above 128 KB (all case
+                                                                              addresses lie below 2 MB but rows start low)
+93     control   ``u_wrp.u_seq`` case ``S_ORIGIN`` match stuck at 1           a vertical fraction that differs between
+                                                                              consecutive blocks
+94     control   ``u_est.u_vsel`` lane 7 load stuck at 1                      a partial last beat whose unused lanes are
+                                                                              compared with the initial memory
+101    control   ``u_est.u_seq.fill_chunk[1]`` stuck at 0                     a frame wider than eight chunks
+104    control   ``u_wrp.u_seq`` ring write valid stuck at 1                  ring contents checked after a stall
+106    control   ``u_est.u_seq`` beat line compare stuck at 0                 a longer refill burst sequence
+108    control   ``u_wrp.u_seq`` request load stuck at 1                      tile requests with ready held low
+=====  ========  ===========================================================  ===========================================

@@ -19,7 +19,8 @@ written through a part-select indexed by a register on the ungated clock. Only
 lane 0 of each beat came out right. The beat register was split into one gated
 word register per lane, and the RTL bench and the mutant flow then agreed.
 
-Survivors, each of which wants a sharper test:
+Survivors, each of which wants a sharper test. The right-hand column is a
+reading of the mutant, not yet tried:
 
 =====  ========  ===========================================================  ===========================================
 #      Draw      Mutant                                                       What would catch it
@@ -27,8 +28,8 @@ Survivors, each of which wants a sharper test:
 8      all       ``u_axi_rd`` ``rsp_ready[0]`` stuck at 1 in the beat         current-block stream held off while its
                  dispatch                                                     beats arrive (needs a stall on that stream)
 16     all       ``u_est.u_vsel.u_row0`` read valid stuck at 1                a row-memory read checked after an idle gap
-29     all       ``u_wrp.u_seq.vec_row_addr[17]`` stuck at 0                  a vector base above 128 KB (all case
-                                                                              addresses lie below 2 MB but rows start low)
+29     all       ``u_wrp.u_seq.vec_row_addr[17]`` stuck at 0                  a vector base at or above 4 MB (the bench's
+                                                                              DRAM image covers 2 MB)
 93     control   ``u_wrp.u_seq`` case ``S_ORIGIN`` match stuck at 1           a vertical fraction that differs between
                                                                               consecutive blocks
 94     control   ``u_est.u_vsel`` lane 7 load stuck at 1                      a partial last beat whose unused lanes are

@@ -23,7 +23,7 @@ Survivors, each of which wants a sharper test. The right-hand column is a
 reading of the mutant, not yet tried:
 
 =====  ========  ===========================================================  ===========================================
-#      Draw      Mutant                                                       What would catch it
+#      Draw      Mutant                                                       Likely test        
 =====  ========  ===========================================================  ===========================================
 8      all       ``u_axi_rd`` ``rsp_ready[0]`` stuck at 1 in the beat         current-block stream held off while its
                  dispatch                                                     beats arrive (needs a stall on that stream)

@@ -11,7 +11,7 @@ help:
 	@echo "targets: test, model-check, bench, function-ci, synth, floorplan, place, ci-flow, early, picture"
 
 # function checks of every landing: lock, design, bench and mutants
-function-ci:
+function-ci: libs
 	signoff run signoff/mce.toml --only lock,design,bench,mutants --out build/signoff_function -j $(SIGNOFF_JOBS)
 
 # constraints and taps on the database placed by ci-flow

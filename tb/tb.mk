@@ -3,7 +3,7 @@ BENCH_LOCAL ?= build/tb
 BENCH_THREADS ?= 3
 BENCH_RUN ?= +test=workload
 
-bench:
+bench: libs
 	signoff run signoff/mce.toml --only lock,design,bench --out $(BENCH_OUT) -j $(BENCH_THREADS)
 
 # one run outside sign-off, with the behavioural cell and memory models

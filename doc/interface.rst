@@ -36,7 +36,7 @@ Port                   Dir    Width  Function
 ``m_axi_arready``      in     1
 ``m_axi_rid``          in     2
 ``m_axi_rdata``        in     256
-``m_axi_rresp``        in     2      SLVERR or DECERR sets the AXI error event
+``m_axi_rresp``        in     2      any response but OKAY sets the AXI error event
 ``m_axi_rlast``        in     1
 ``m_axi_rvalid``       in     1
 ``m_axi_rready``       out    1
@@ -64,7 +64,7 @@ Port                   Dir    Width  Function
 ``m_axi_wvalid``       out    1
 ``m_axi_wready``       in     1
 ``m_axi_bid``          in     1
-``m_axi_bresp``        in     2      SLVERR or DECERR sets the AXI error event
+``m_axi_bresp``        in     2      any response but OKAY sets the AXI error event
 ``m_axi_bvalid``       in     1
 ``m_axi_bready``       out    1
 =====================  =====  =====  ==================================================

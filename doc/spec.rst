@@ -268,8 +268,8 @@ soon as the write completes.
 
 The core's events (estimation done, field done, field overrun, AXI error) cross
 back by a four-phase handshake each and set interrupt status bits. The overrun
-count and the number of the last started field travel as data held stable under
-their handshakes. The busy bits and ``CTRL.WARP_EN`` cross as single bits
+count travels as data held stable under the overrun handshake, and the number of
+the last started field under a fifth handshake that sets no interrupt bit. The busy bits and ``CTRL.WARP_EN`` cross as single bits
 through ``mce_sync``.
 
 ``field_start`` is synchronized by ``mce_sync`` and edge-detected. It must

@@ -10,9 +10,9 @@ SIGNOFF_JOBS ?= 8
 help:
 	@echo "targets: test, model-check, bench, function-ci, synth, floorplan, place, ci-flow, early, picture"
 
-# function checks of every landing: lock, design, bench and mutants
+# function checks of every landing: lock, design, bench, coverage and mutants
 function-ci: libs
-	signoff run signoff/mce.toml --only lock,design,bench,mutants --out build/signoff_function -j $(SIGNOFF_JOBS)
+	signoff run signoff/mce.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(SIGNOFF_JOBS)
 
 # constraints and taps on the database placed by ci-flow
 early: $(FLOW_DIR)/3_2_scan.odb

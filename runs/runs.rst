@@ -3,12 +3,18 @@ Implementation runs
 
 Every run is built by ``make`` from the commit given. Timing is at the aged SS
 corner with the derates and uncertainty of the functional constraints, hold at
-FF. Figures before the clock tree use ideal clocks. The SRAM views are typical
-only, so every path through an SRAM is an estimate.
+FF. Figures before the clock tree use ideal clocks and placement parasitics.
+The SRAM views are typical only, so every path through an SRAM is an estimate.
+Overflow is the global placer's routing overflow estimate. Cells are the
+standard-cell area without taps.
 
-===========  ======  ==========  ========  ========  =========  ========  =====  ===========  ======================
-Run          LANES   Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells (um2)  Record
-===========  ======  ==========  ========  ========  =========  ========  =====  ===========  ======================
-synth-l4     4       synthesis   0         0         n/a        n/a       n/a    12,066       :doc:`synth_lanes`
-synth-l3     3       synthesis   0         0         n/a        n/a       n/a    11,009       :doc:`synth_lanes`
-===========  ======  ==========  ========  ========  =========  ========  =====  ===========  ======================
+============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
+Run           LANES  Stage               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Cells (um2)  Record
+============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
+synth-l4      4      synthesis           n/a       n/a       n/a        n/a       n/a   12,066       ``synth_lanes.rst``
+synth-l3      3      synthesis           n/a       n/a       n/a        n/a       n/a   11,009       ``synth_lanes.rst``
+gp-l4-a       4      global placement    stopped   stopped   n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
+gp-l4-b       4      global placement    +118      0         n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
+ci-l3         3      global placement    +84       0         n/a        3.56      n/a   11,902       ``ci_checks.rst``
+place-l3      3      detailed placement  +81       0         -16.6      n/a       n/a   11,909       ``place_lanes3.rst``
+============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================

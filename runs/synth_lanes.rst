@@ -39,3 +39,11 @@ the ``pclk`` flops on two chains of their own only 15,000 ``clk`` flops fit on
 the other 30. Neither lane count fits: four lanes need 34 ``clk`` chains, three
 need 32. The chain stitching therefore stops with an error until the limit,
 the chain count or the flip-flop count changes.
+
+Later synthesis
+---------------
+
+After the lane adder trees were registered every two levels, three lanes give
+77,561 instances and 14,394 flip-flops, 13,740 of them on ``clk``. These fit
+30 ``clk`` chains of at most 458 and two ``pclk`` chains of 338
+(``place_lanes3.rst``).

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write the aged and limited copies of the ASAP7 Liberty files.
-
-Slow-corner cell delays (cell_rise, cell_fall) are scaled by the end-of-life
-aging factor, and every data pin's max_transition is capped at the grade's
-limit. Values that are already tighter are kept. Any line that cannot be
-parsed, or a file that cannot be read or written, stops the script with a
-non-zero exit status, and no partial file is left behind.
-"""
+"""Write the aged and limited copies of the ASAP7 Liberty files."""
 
 import argparse
 import gzip
@@ -130,6 +123,8 @@ def format_table(original, table):
     return re.sub(r'"[^"]*"', replace, original)
 
 
+# A line that cannot be parsed, or a file that cannot be read or written,
+# stops the script with a non-zero status and leaves no partial copy.
 def grade(path, aged):
     opener = gzip.open if path.endswith(".gz") else open
     try:
@@ -145,8 +140,6 @@ def grade(path, aged):
     scaled = 0
     capped = 0
     library_seen = False
-    pin_edits = []
-    index_sizes = {}
 
     for number, original, statement in logical_lines(text, path):
         if not statement:
@@ -161,8 +154,6 @@ def grade(path, aged):
                     raise LibertyError(f"{path}:{number}: unexpected top-level group {kind}")
                 library_seen = True
             stack.append({"kind": kind, "clock": False, "edits": [], "sizes": {}})
-            if kind in ("pin", "bus"):
-                pin_edits = stack[-1]["edits"]
             output.append(original)
             continue
 

@@ -49,8 +49,8 @@ set_output_delay {*}$apb_io -max 5000 $apb_outputs
 set_output_delay {*}$apb_io -min 0 $apb_outputs
 
 # scan chains
-# the chain ports have no functional budget of their own, so they get the AXI
-# budget of their chain's clock; chains 30 and 31 hold the pclk flops
+# The chain ports have no functional budget of their own, so they take that of
+# their chain's clock: AXI for clk, APB for the pclk chains 30 and 31.
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 30} {incr chain} {

@@ -282,23 +282,23 @@ Each reset is synchronized in its own domain by ``mce_reset_sync`` and acts
 synchronously. Each domain's synchronized reset state is also synchronized into
 the other domain, where it clears that side's half of every handshake.
 
-================  ==============================================================
-Reset             Effect
-================  ==============================================================
-``rst_n`` alone   The core stops at once. Both engines go idle, the frame,
-                  pending descriptor and field counter clear, outstanding AXI
-                  transfers are dropped (the interconnect is reset with
-                  ``rst_n``), and the AXI outputs are held idle. The APB side
-                  keeps its registers, shows ``STATUS.CORE_RESET``, withdraws a
-                  command in flight and completes it with PSLVERR, and answers
-                  every command or core status access with PSLVERR until the
-                  core is out of reset.
-``presetn`` alone The registers return to their reset values, ``irq`` falls and
-                  ``pready`` stays low. The core keeps running any estimation or
-                  field already started, drops the events it cannot deliver and
-                  accepts no new command until the APB side is out of reset.
-Both              Every flip-flop with a reset returns to its reset value.
-================  ==============================================================
+==================  ==============================================================
+Reset               Effect
+==================  ==============================================================
+``rst_n`` alone     The core stops at once. Both engines go idle, the frame,
+                    pending descriptor and field counter clear, outstanding AXI
+                    transfers are dropped (the interconnect is reset with
+                    ``rst_n``), and the AXI outputs are held idle. The APB side
+                    keeps its registers, shows ``STATUS.CORE_RESET``, withdraws a
+                    command in flight and completes it with PSLVERR, and answers
+                    every command or core status access with PSLVERR until the
+                    core is out of reset.
+``presetn`` alone   The registers return to their reset values, ``irq`` falls and
+                    ``pready`` stays low. The core keeps running any estimation or
+                    field already started, drops the events it cannot deliver and
+                    accepts no new command until the APB side is out of reset.
+Both                Every flip-flop with a reset returns to its reset value.
+==================  ==============================================================
 
 The minimum length of either reset is the longer of 64 ``clk`` cycles and
 4 ``pclk`` cycles, so 64 ns in the functional mode. This covers the two
@@ -322,27 +322,27 @@ Sizes and margins
 
 ``LANES`` is 3. The first synthesis at the aged SS corner gave 85,675
 instances at four lanes and 78,184 at three, about 7,500 a lane, so three
-lanes come nearest the planned 50,000 instances (design review R8). After the
-adder tree of each lane was registered every two levels instead of every level,
-the synthesis at three lanes gives 77,157 instances, of which 14,330 are
-flip-flops (13,676 on ``clk`` and 676 on ``pclk``), and 10,489 um2 of standard
-cells. The figures come from ``flow/report_synth.tcl`` on the synthesized
-netlist.
+lanes come nearest the planned 50,000 instances (design review R8). The adder
+tree of each lane was then registered every two levels instead of every level,
+and the synthesis at three lanes now gives 77,561 instances, of which 14,394
+are flip-flops (13,740 on ``clk`` and 676 on ``pclk``), and 10,510 um2 of
+standard cells.
 
 At three lanes a dy row takes 22 cycles, a direction 726 and a block 1,452
 plus the drain, against the goal of 1,150 x 4 / 3 = 1,533 cycles. A full frame
 then takes about 11.9M of the 16.7M cycles, and the warp's 6.3M run
 concurrently.
 
-The core is sized for 56% utilization of all instance area, macros included:
-10,694 um2 of macros and the synthesized cells after scan replacement give
-21,844 um2, so the core is 241.866 x 161.190 um (3:2) and the die
-246.186 x 165.510 um with a 2.16 um margin. The window groups (47.4 x 86.4 um
+The core is sized for 56% utilization of all instance area, macros included,
+after scan replacement and with synthesis buffers removed: 10,694 um2 of macros
+and 11,179 um2 of cells give 21,873 um2, so the core is 242.028 x 161.460 um.
+With margins of 3.24 um east and west and 2.16 um north and south the die is
+248.508 x 165.780 um, 3:2 like the core. The window groups (47.4 x 86.4 um
 each) and the corner-turn pair fill the upper band, and the ring and vector
 memories stand in the lower band.
 
-Scan holds 13,676 ``clk`` flops on 30 chains and 676 ``pclk`` flops on two
-chains of their own, 32 chains in all, each at most 500 long.
+Scan holds the ``clk`` flops on 30 chains of at most 458 and the ``pclk``
+flops on two chains of 338, 32 chains in all.
 
 Timing budget
 =============
@@ -479,17 +479,18 @@ Signal              Dir    Width   Function
 The macro instance inside each wrapper is named ``u_macro``. The macro
 instances of the block are named as follows, so the floorplan finds them:
 
-=========================================  ======================
-Instance                                   Macro
-=========================================  ======================
-``u_est.u_window.g_bank[b].u_fwd.u_macro``  ``fakeram7_128x64``
-``u_est.u_window.g_bank[b].u_bwd.u_macro``  ``fakeram7_128x64``
-``u_est.u_vsel.u_row0.u_macro``, ``u_row1``  ``fakeram7_256x32``
-``u_wrp.u_warp.u_ring_even.u_macro``,       ``fakeram_256x64``
+============================================  ======================
+Instance                                      Macro
+============================================  ======================
+``u_est.u_window.g_bank[b].u_fwd.u_macro``    ``fakeram7_128x64``
+``u_est.u_window.g_bank[b].u_bwd.u_macro``    ``fakeram7_128x64``
+``u_est.u_vsel.u_row0.u_macro`` and           ``fakeram7_256x32``
+``u_row1``
+``u_wrp.u_warp.u_ring_even.u_macro`` and      ``fakeram_256x64``
 ``u_ring_odd``
-``u_wrp.u_slicer.u_turn0.u_macro``,         ``fakeram_256x128``
+``u_wrp.u_slicer.u_turn0.u_macro`` and        ``fakeram_256x128``
 ``u_turn1``
-=========================================  ======================
+============================================  ======================
 
 ``mce_clock_gate`` has the ports ``clk``, ``en``, ``test_en`` and ``gclk``.
 

@@ -15,6 +15,14 @@ synth-l4      4      synthesis           n/a       n/a       n/a        n/a     
 synth-l3      3      synthesis           n/a       n/a       n/a        n/a       n/a   11,009       ``synth_lanes.rst``
 gp-l4-a       4      global placement    stopped   stopped   n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
 gp-l4-b       4      global placement    +118      0         n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
+place-l3-a    3      detailed placement  -9.8      -66       -17.8      n/a       n/a   12,892       none (earlier scripts)
 ci-l3         3      global placement    +84       0         n/a        3.56      n/a   11,902       ``ci_checks.rst``
 place-l3      3      detailed placement  +81       0         -16.6      n/a       n/a   11,909       ``place_lanes3.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
+
+Run ``place-l3-a`` went through the same stages at three lanes with the
+scripts as they stood before the scan-enable tree and the 3:2 die. Its worst
+setup paths were window-bank addresses and warp tile buffers 5 to 10 ps short
+after repair, and it showed that the scan plan fits once the lane trees were
+registered every two levels. Run ``place-l3`` replaces it.
+

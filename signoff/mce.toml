@@ -70,3 +70,7 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# results of the flow; the routed database and GDS come with routing
+[files]
+synth = "build/flow/lanes3/orfs/results/asap7/mce/base/1_2_yosys.v"

@@ -6,12 +6,17 @@ modules and 20 in control logic, on the RTL at ``LANES`` = 3 after the vector
 beat fix (commit "Vector select: one gated word register per beat lane"). It
 took 498 s on six cores.
 
-==================  ========  ======  =========
-Draw                Caught    Bar     Verdict
-==================  ========  ======  =========
-All modules         27 of 30  26      pass
-Control logic       14 of 20  14      pass
-==================  ========  ======  =========
+The same draw was run again by the CI script in a clean clone of commit
+``c0feffc`` (same RTL) on eight cores, where four more mutants were caught
+(16, 93, 106 and 108). The verdict of a mutant can depend on whether a run hits
+its time-out, so both results are kept.
+
+==================  =============  =============  ======  =========
+Draw                First run      CI run         Bar     Verdict
+==================  =============  =============  ======  =========
+All modules         27 of 30       28 of 30       26      pass
+Control logic       14 of 20       17 of 20       14      pass
+==================  =============  =============  ======  =========
 
 The first attempt failed before any mutant was drawn: with no mutant on, the
 workload run failed on the RTL as Yosys reads it, because the vector beat was

@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=reset_alone",
       "+test=reset_min +seed=3",
-      "+test=stalls +case=stress +seed=1",
+      "+test=stalls +case=stress +seed=1 +high=2aaaa",
       "+test=stalls +case=workload +seed=2",
       "+test=registers",
       "+test=cases +case=flat:pan",

@@ -485,12 +485,21 @@ module mce_tb;
                 $sformatf("register %h reads %h (error %0d), expected %h", offset, value, error, expected & mask));
   endtask
 
+  // address bits 39:21 that every base register gets on top of the case's
+  // address, so the high bits of the address adders are exercised
+  logic [18:0] high_part = '0;
+
+  function automatic logic [31:0] placed(logic [11:0] offset, logic [31:0] value);
+    if (offset >= 12'h040 && offset <= 12'h074) return value + {high_part, 13'd0};
+    return value;
+  endfunction
+
   task automatic program_regs(bit second);
     logic [43:0] line;
     for (int i = 0; i < 256; i++) begin
       line = reg_line(second, i);
       if (line[43:32] == 12'hFFF) break;
-      reg_write(line[43:32], line[31:0]);
+      reg_write(line[43:32], placed(line[43:32], line[31:0]));
     end
   endtask
 
@@ -935,7 +944,7 @@ module mce_tb;
     for (int i = 0; i < 256 && regs_a[i][43:32] != 12'hFFF; i++) begin
       offset = regs_a[i][43:32];
       reg_read(offset, value);
-      expect_true(value == (frame_a[offset >> 2] & write_mask(offset)),
+      expect_true(value == (placed(offset, frame_a[offset >> 2]) & write_mask(offset)),
                   $sformatf("%s: register %h reads %h, programmed %h", what, offset, value, frame_a[offset >> 2]));
     end
   endtask
@@ -1459,6 +1468,8 @@ module mce_tb;
     if (!$value$plusargs("case=%s", case_list)) case_list = "";
     void'($value$plusargs("case_dir=%s", cases_dir));
     void'($value$plusargs("errors_shown=%d", errors_shown));
+    void'($value$plusargs("high=%h", high_part));
+    u_check.high = high_part;
     debug = $test$plusargs("debug");
     void'($urandom(seed));
     u_field.period_ns = period_ns;

@@ -55,6 +55,7 @@ module mce_tb_axi_check (
 
   int errors = 0;
   int checks = 0;
+  logic [18:0] high = '0;
   string first_error;
 
   longint ar_bursts = 0;
@@ -130,7 +131,7 @@ module mce_tb_axi_check (
   endtask
 
   function automatic bit in_region(logic [39:0] address, int bit_index);
-    if (address[39:21] != '0) return 0;
+    if (address[39:21] != high) return 0;
     return region[address[20:5]][bit_index];
   endfunction
 
@@ -223,7 +224,7 @@ module mce_tb_axi_check (
         note(awid ? awlen == 7 : awlen == 0, $sformatf("AWLEN %0d on stream %0d", awlen, awid));
         note(int'(awaddr[11:0]) + 32 * (int'(awlen) + 1) <= 4096,
              $sformatf("write burst at %h crosses a 4 KB page", awaddr));
-        note(awaddr[39:21] == 0, $sformatf("AWADDR %h outside the image", awaddr));
+        note(awaddr[39:21] == high, $sformatf("AWADDR %h outside the image", awaddr));
         if (check_attributes) begin
           note(awcache == expect_awcache && awprot == expect_awprot,
                $sformatf("AWCACHE %h AWPROT %h, expected %h %h", awcache, awprot, expect_awcache, expect_awprot));

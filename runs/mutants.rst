@@ -11,12 +11,19 @@ The same draw was run again by the CI script in a clean clone of commit
 (16, 93, 106 and 108). The verdict of a mutant can depend on whether a run hits
 its time-out, so both results are kept.
 
-==================  =============  =============  ======  =========
-Draw                First run      CI run         Bar     Verdict
-==================  =============  =============  ======  =========
-All modules         27 of 30       28 of 30       26      pass
-Control logic       14 of 20       17 of 20       14      pass
-==================  =============  =============  ======  =========
+Survivor 29 (a stuck bit of the vector row address) was then answered with a
+sharper test: the stress stall run now places every base register above 2 MB
+(``+high=2aaaa``), so the high bits of the address adders carry ones, and the
+protocol checker expects the same high part on every address. A checker told to
+expect another high part fails the run at once (3,663 errors). The third run of
+the draw, on commit ``fd1df52``, catches it.
+
+==================  ==========  ==========  ==========  ======  =========
+Draw                First run   CI run      Third run   Bar     Verdict
+==================  ==========  ==========  ==========  ======  =========
+All modules         27 of 30    28 of 30    29 of 30    26      pass
+Control logic       14 of 20    17 of 20    17 of 20    14      pass
+==================  ==========  ==========  ==========  ======  =========
 
 The first attempt failed before any mutant was drawn: with no mutant on, the
 workload run failed on the RTL as Yosys reads it, because the vector beat was
@@ -33,8 +40,8 @@ reading of the mutant, not yet tried:
 8      all       ``u_axi_rd`` ``rsp_ready[0]`` stuck at 1 in the beat         current-block stream held off while its
                  dispatch                                                     beats arrive (needs a stall on that stream)
 16     all       ``u_est.u_vsel.u_row0`` read valid stuck at 1                a row-memory read checked after an idle gap
-29     all       ``u_wrp.u_seq.vec_row_addr[17]`` stuck at 0                  a vector base at or above 4 MB (the bench's
-                                                                              DRAM image covers 2 MB)
+29     all       ``u_wrp.u_seq.vec_row_addr[17]`` stuck at 0                  caught since bases sit above 2 MB in the
+                                                                              stress stall run
 93     control   ``u_wrp.u_seq`` case ``S_ORIGIN`` match stuck at 1           a vertical fraction that differs between
                                                                               consecutive blocks
 94     control   ``u_est.u_vsel`` lane 7 load stuck at 1                      a partial last beat whose unused lanes are

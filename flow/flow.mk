@@ -28,7 +28,26 @@ run_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 
 COMMON_TCL := flow/common.tcl constraints/mce_func.sdc constraints/mce_shift.sdc
 
-.PHONY: libs synth floorplan place place-global ci-flow check-floorplan check-floorplan-broken
+# Stages depend on a digest of their inputs rather than on the files, so a
+# fresh checkout with new dates rebuilds only what changed in content.
+digest = $(FLOW_DIR)/digest/$(1).sha
+INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/mce_func.sdc flow/grade_libs.py
+INPUTS_2_floorplan := $(COMMON_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl
+INPUTS_3_2_scan := $(COMMON_TCL) flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+INPUTS_3_place := $(COMMON_TCL) flow/place_detail.tcl flow/report_place.tcl
+INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/scan_reorder.tcl
+INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
+INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
+INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl
+INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
+INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
+
+$(FLOW_DIR)/digest/%.sha: FORCE
+	@$(PYTHON) flow/inputs_hash.py $@ $(INPUTS_$*)
+
+FORCE:
+
+.PHONY: FORCE libs synth floorplan place place-global ci-flow check-floorplan check-floorplan-broken
 
 # graded libraries, written at every build
 libs:
@@ -40,19 +59,19 @@ synth: libs
 	$(call run_stage,flow/report_synth.tcl,1_report_synth)
 	@cat $(FLOW_DIR)/reports/synth_count.txt
 
-$(NETLIST):
+$(NETLIST): $(call digest,synth)
 	$(MAKE) synth
 
 # floorplan, macros, pins, scan cells, taps and grid
-$(FLOW_DIR)/2_floorplan.odb: $(NETLIST) $(COMMON_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl | libs
+$(FLOW_DIR)/2_floorplan.odb: $(NETLIST) $(call digest,2_floorplan) | libs
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
 # global placement and chain stitching
-$(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/2_floorplan.odb flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl | libs
+$(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/2_floorplan.odb $(call digest,3_2_scan) | libs
 	$(call run_stage,flow/place_global.tcl,3_1_place_global)
 
 # repair and detailed placement
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_scan.odb flow/place_detail.tcl | libs
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_scan.odb $(call digest,3_place) | libs
 	$(call run_stage,flow/place_detail.tcl,3_3_place_detail)
 
 floorplan: libs $(FLOW_DIR)/2_floorplan.odb
@@ -60,7 +79,7 @@ place-global: libs $(FLOW_DIR)/3_2_scan.odb
 place: libs $(FLOW_DIR)/3_place.odb
 
 # design checks at global placement
-$(FLOW_DIR)/reports/ci_checks.txt: $(FLOW_DIR)/3_2_scan.odb flow/check_design.tcl | libs
+$(FLOW_DIR)/reports/ci_checks.txt: $(FLOW_DIR)/3_2_scan.odb $(call digest,ci_checks) | libs
 	$(call run_stage,flow/check_design.tcl,3_4_check_design)
 
 check-floorplan: $(FLOW_DIR)/3_2_scan.odb | libs
@@ -79,3 +98,48 @@ check-floorplan-broken: $(FLOW_DIR)/3_2_scan.odb | libs
 	@grep "FAIL" $(FLOW_DIR)/logs/check_floorplan_broken.log
 
 ci-flow: synth $(FLOW_DIR)/reports/ci_checks.txt check-floorplan check-floorplan-broken
+
+# clock tree, routing and fill
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(call digest,4_1_tree) | libs
+	$(call run_stage,flow/cts.tcl,4_1_tree)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(call digest,4_cts) | libs
+	$(call run_stage,flow/cts_repair.tcl,4_cts)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call digest,5_1_grt) | libs
+	$(call run_stage,flow/route_global.tcl,5_1_grt)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
+	$(call run_stage,flow/route_detail.tcl,5_2_route)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb $(call digest,6_final) | libs
+	$(call run_stage,flow/final.tcl,6_final)
+
+# GDS through KLayout
+# The technology file names its LEFs from the DEF's folder, so it is written
+# there; streamed from elsewhere, the GDS would lose its vias.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,fakeram7_128x64 fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/klayout.lyt:
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(FLOW_DIR))
+
+# The kit's SRAM abstracts have no layout, so their cells stay empty.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	cd $(FLOW_DIR) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mce \
+		-rd in_def=6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+		-rd out_file=6_final.gds.tmp -rd tech_file=klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 || { tail -20 logs/6_gds.log; exit 1; }
+	mv $(FLOW_DIR)/6_final.gds.tmp $@
+
+cts: libs $(FLOW_DIR)/4_cts.odb
+route-global: libs $(FLOW_DIR)/5_1_grt.odb
+route: libs $(FLOW_DIR)/5_2_route.odb
+gds: libs $(FLOW_DIR)/6_final.gds
+
+.PHONY: cts route-global route gds

@@ -57,7 +57,7 @@ while {[llength $loads] > $group_size} {
   foreach group [neighbour_groups $loads $group_size] {
     set name "scan_enable_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0

@@ -1,0 +1,127 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage $flow_dir/3_place.odb
+read_mode_sdc func
+set_dont_use_cells
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The builder would put the macros on a tree of their own, clocked apart from
+# their flops. They join the register tree after it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+
+proc input_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+
+# SRAM clock pins on the register tree
+# Each macro gets a buffer of its own beside its clock pin, fed from the net
+# of the nearest clock gate on clk. The macro is then clocked about one gated
+# subtree ahead of its flops, which gives its inputs the 50 ps of hold that
+# the view asks for without delay buffers.
+proc reaches_root {net root} {
+  while {$net ne "NULL" && $net ne $root} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [input_net $driver]
+  }
+  return [expr {$net eq $root}]
+}
+
+set root [[$block findBTerm clk] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[reaches_root $net $root]} {
+      lappend gates $inst
+    }
+  }
+}
+puts "cts: [llength $gates] clock gates on clk"
+
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach {pin old_net} $sram_clock_pins {
+  set macro [$pin getInst]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $gate
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm CLK] getNet]
+  $pin connect $parent
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$macro getName]/clk] \
+    -location [list [expr {($x - 2 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_clkbuf_$index
+  set net [$pin getNet]
+  if {$net eq $parent} {
+    error "cts: no buffer was inserted for [$macro getName]"
+  }
+  $net setSigType CLOCK
+  puts [format "cts: %s clk from %s beside %s (%.1f um away)" [$macro getName] [$parent getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+
+# chains in order of clock arrival
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $project_dir/flow/scan_reorder.tcl
+
+global_connect
+write_stage 4_1_tree

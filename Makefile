@@ -4,11 +4,12 @@
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include gatesim/gatesim.mk
 
 SIGNOFF_JOBS ?= 8
 
 help:
-	@echo "targets: test, model-check, bench, function-ci, synth, floorplan, place, ci-flow, early, picture"
+	@echo "targets: test, signoff, model-check, bench, function-ci, synth, floorplan, place, cts, route, gds, ci-flow, early, picture"
 
 # function checks of every landing: lock, design, bench, coverage and mutants
 function-ci: libs
@@ -26,4 +27,12 @@ picture: $(FLOW_DIR)/3_place.odb
 
 test: model-check function-ci ci-flow early
 
-.PHONY: help function-ci early picture test
+# whole sign-off of the routed block, then the project's own checks; every
+# part runs, and any failure fails the target
+signoff: $(FLOW_DIR)/6_final.gds
+	@status=0; \
+	signoff run signoff/mce.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim xprop-sim checks || status=1; \
+	exit $$status
+
+.PHONY: help function-ci early picture test signoff

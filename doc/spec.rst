@@ -344,6 +344,25 @@ memories stand in the lower band.
 Scan holds the ``clk`` flops on 30 chains of at most 458 and the ``pclk``
 flops on two chains of 338, 32 chains in all.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 13d4604 with ``LANES`` = 3. Its synthesis at the
+aged SS corner has 10,510.2 um2 of standard cells and 10,694.1 um2 of macros.
+The outline follows from 56% utilization as derived above and is fixed from
+here on:
+
+==========  ==================  ======================================
+Item        Size (um)           Note
+==========  ==================  ======================================
+Die         248.508 x 165.780   3:2, long edge south
+Core        242.028 x 161.460   3:2, margins 3.24 east and west, 2.16 north and south
+==========  ==================  ======================================
+
+The outline never grows. A later RTL change needs a reason from a report, a
+design review finding or a failing test, and the run that gives the reason is
+named in its commit.
+
 Timing budget
 =============
 

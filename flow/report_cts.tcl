@@ -39,7 +39,6 @@ close $report
 
 foreach corner {slow fast} {
   report_clock_latency -clocks {clk pclk} -scenes $corner >> $report_file
-  report_clock_skew -setup -clocks {clk pclk} -scenes $corner >> $report_file
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report_file

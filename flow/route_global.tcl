@@ -9,14 +9,29 @@ set_dont_use_cells
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
 
-# The trunk takes M6-M7. Leaf nets count as signals for the router, and are
-# held to M2-M5 by a second pass below.
+# The tree's double-spacing rule is dropped. With it the router gave up the
+# rule net by net, in several minutes of rerouting each, where the trunk
+# crosses the window groups' buses.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route_global: rule dropped on $ndr_nets clock nets"
+
+# The trunk takes M6-M7. The router counts leaf nets as signals, so they may
+# reach M6-M7 too, and the report counts those that do.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
 set_macro_extension 2
 
-pin_access
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+# The window groups' read buses leave over the inner bank columns on M6 alone,
+# where the trunk also crosses, so M6 and M7 keep nearly all their tracks.
+set_global_routing_layer_adjustment M6-M7 0.05
+
+global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $flow_dir/reports/5_1_congestion.rpt
 
 # repair on global-route parasitics

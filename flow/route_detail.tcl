@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+set_routing_layers -signal M2-M7
+detailed_route \
   -droute_end_iter 64 -verbose 1 \
   -output_drc $flow_dir/reports/5_2_route_drc.rpt \
   -output_maze $flow_dir/logs/5_2_maze.log

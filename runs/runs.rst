@@ -5,7 +5,7 @@ Every run is built by ``make`` from the commit given. Timing is at the aged SS
 corner with the derates and uncertainty of the functional constraints, hold at
 FF. Figures before the clock tree use ideal clocks and placement parasitics.
 The SRAM views are typical only, so every path through an SRAM is an estimate.
-Overflow is the global placer's routing overflow estimate. Cells are the
+Overflow is the global placer's routing overflow estimate up to placement, and the global router's total overflow from then on. Cells are the
 standard-cell area without taps.
 
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
@@ -18,6 +18,14 @@ gp-l4-b       4      global placement    +118      0         n/a        n/a     
 place-l3-a    3      detailed placement  -9.8      -66       -17.8      n/a       n/a   12,892       none (earlier scripts)
 ci-l3         3      global placement    +84       0         n/a        3.56      n/a   11,902       ``ci_checks.rst``
 place-l3      3      detailed placement  +81       0         -16.6      n/a       n/a   11,909       ``place_lanes3.rst``
+cts-l3-a      3      clock tree          stopped   stopped   -134.6     n/a       n/a   n/a          ``cts_lanes3.rst``
+cts-l3        3      clock tree          +3.1      0         -4.2       n/a       n/a   n/a          ``cts_lanes3.rst``
+grt-l3-a      3      global route        stopped   stopped   n/a        461       n/a   n/a          ``route_lanes3.rst``
+grt-l3-b      3      global route        stopped   stopped   n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+grt-l3        3      global route        +1.5      0         +3.9       0         n/a   n/a          ``route_lanes3.rst``
+drt-l3-a      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+drt-l3-b      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+signoff-grt   3      sign-off            error     error     error      n/a       n/a   13,150       ``signoff_grt.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -26,3 +34,10 @@ setup paths were window-bank addresses and warp tile buffers 5 to 10 ps short
 after repair, and it showed that the scan plan fits once the lane trees were
 registered every two levels. Run ``place-l3`` replaces it.
 
+
+From the clock tree on, timing is on propagated clocks. Run ``cts-l3-a`` fed
+the SRAM clocks from far leaf buffers and was stopped in hold repair, and
+``grt-l3-a`` was stopped at three congestion iterations in a copy (the figure
+given) and after 56 minutes in the full run. The cell area of ``signoff-grt``
+is the sign-off command's own figure, which counts the clock tree, the repair
+buffers and the 8,123 hold buffers.

@@ -1,0 +1,164 @@
+source [file dirname [info script]]/common.tcl
+
+# A copy of the final database with one fault for each layout check, for
+# every check to reject. Each fault is named in the log, where the make rule
+# looks for it.
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/6_final.odb"}]
+set broken_db $::env(BROKEN_DB)
+read_db $check_db
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc drives_only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# a straight wire on one layer, added to a routed net
+proc add_wire {net layer x y length} {
+  global tech
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [$tech findLayer $layer] ROUTED
+  $encoder addPoint $x $y
+  $encoder addPoint [expr {$x + $length}] $y
+  $encoder end
+}
+
+# clock slew
+# The leaf buffer with the most flops becomes a hold buffer, far too weak for
+# them.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[string match *DF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      incr flops
+    }
+  }
+  lappend leaf_buffers [list $flops [$inst getName] $inst]
+}
+lassign [lindex [lsort -integer -decreasing -index 0 [lsort -index 1 $leaf_buffers]] 0] flops name leaf_buffer
+set leaf_net [output_net $leaf_buffer]
+set trunk_net [input_net $leaf_buffer]
+while {![drives_only_buffers $trunk_net]} {
+  set trunk_net [input_net [[$trunk_net getFirstOutput] getInst]]
+}
+$leaf_buffer swapMaster [$db findMaster HB1xp67_ASAP7_75t_L]
+puts "broken: clock buffer $name is HB1xp67_ASAP7_75t_L, driving $flops flops"
+
+# routing layers
+# The leaf net gets an M6 wire, a trunk net above it an M3 wire at the point
+# of the core farthest from its pins, and a signal net an M8 wire.
+lassign [$leaf_buffer getLocation] x y
+add_wire $leaf_net M6 $x $y [expr {5 * $dbu}]
+puts "broken: leaf clock net [$leaf_net getName] has an M6 wire"
+
+set core [$block getCoreArea]
+set step [expr {5 * $dbu}]
+set farthest -1
+for {set x [$core xMin]} {$x < [$core xMax] - 2 * $step} {incr x $step} {
+  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+    set nearest ""
+    foreach iterm [$trunk_net getITerms] {
+      set box [$iterm getBBox]
+      set gap [expr {max([$box xMin] - $x - 2 * $step, $x - [$box xMax], [$box yMin] - $y, $y - [$box yMax])}]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set point [list $x $y]
+    }
+  }
+}
+add_wire $trunk_net M3 {*}$point [expr {2 * $step}]
+puts [format "broken: trunk clock net %s has an M3 wire %.1f um from its pins" [$trunk_net getName] [expr {double($farthest) / $dbu}]]
+
+set signal_net [[$block findBTerm psel] getNet]
+add_wire $signal_net M8 {*}[$leaf_buffer getLocation] [expr {10 * $dbu}]
+puts "broken: signal net [$signal_net getName] has an M8 wire"
+
+# SLVT share
+# Every other LVT cell becomes SLVT, which takes the share past a half.
+set index 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]]} {
+    continue
+  }
+  if {[incr index] % 2} {
+    continue
+  }
+  set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "broken: $swapped cells swapped to SLVT"
+
+# utilization
+set corner_turn [$db findMaster fakeram_256x128]
+for {set copy 0} {$copy < 8} {incr copy} {
+  odb::dbInst_create $block $corner_turn broken_extra_macro_$copy
+}
+puts "broken: 8 unplaced fakeram_256x128 added"
+
+# outline
+# The die grows by one row, one bank turns away from its channel and one APB
+# pin moves to the north edge.
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
+puts "broken: die is one row taller"
+
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq "u_est.u_window.g_bank\[2\].u_fwd.u_macro"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "broken: g_bank\[2\].u_fwd.u_macro is R0"
+
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm psel] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [$box getDX]
+set height [$box getDY]
+odb::dbBox_destroy $box
+set x [expr {([$die xMin] + [$die xMax]) / 2}]
+odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+puts "broken: psel is on the north edge"
+
+write_db $broken_db

@@ -5,6 +5,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include gatesim/gatesim.mk
+include flow/checks.mk
 
 SIGNOFF_JOBS ?= 8
 

@@ -335,9 +335,10 @@ concurrently.
 
 The core is sized for 56% utilization of all instance area, macros included,
 after scan replacement and with synthesis buffers removed: 10,694 um2 of macros
-and 11,179 um2 of cells give 21,873 um2, so the core is 242.028 x 161.460 um.
+and 11,179 um2 of cells give 21,873 um2. With an even number of rows (598)
+the core is exactly 3:2 at 242.190 x 161.460 um, 55.93% full.
 With margins of 3.24 um east and west and 2.16 um north and south the die is
-248.508 x 165.780 um, 3:2 like the core. The window groups (47.4 x 86.4 um
+248.670 x 165.780 um, 3:2 like the core. The window groups (47.4 x 86.4 um
 each) and the corner-turn pair fill the upper band, and the ring and vector
 memories stand in the lower band.
 
@@ -355,8 +356,8 @@ here on:
 ==========  ==================  ======================================
 Item        Size (um)           Note
 ==========  ==================  ======================================
-Die         248.508 x 165.780   3:2, long edge south
-Core        242.028 x 161.460   3:2, margins 3.24 east and west, 2.16 north and south
+Die         248.670 x 165.780   3:2, long edge south
+Core        242.190 x 161.460   3:2, margins 3.24 east and west, 2.16 north and south
 ==========  ==================  ======================================
 
 The outline never grows. A later RTL change needs a reason from a report, a

@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
   set instance_area [expr {$instance_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 set core_area [expr {$instance_area / 0.56}]
-set core_width [expr {round(sqrt(1.5 * $core_area) / 0.054) * 0.054}]
-set core_height [expr {round($core_width / 1.5 / 0.27) * 0.27}]
+# An even number of rows makes 1.5 times the height a whole number of sites,
+# so the core is exactly 3:2.
+set core_height [expr {round(sqrt($core_area / 1.5) / 0.54) * 0.54}]
+set core_width [expr {1.5 * $core_height}]
 # The margins (60 sites and 8 rows) keep the die at 3:2 as well.
 set margin_x 3.24
 set margin_y 2.16

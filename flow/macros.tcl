@@ -26,12 +26,14 @@ proc macro_size {master} {
   return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
 }
 
-# Core-relative lower-left corners are rounded to the site (0.054 um) and the
-# row (0.27 um), which also keeps them on the 1 nm manufacturing grid.
+# Core-relative lower-left corners are rounded to the site (0.054 um) and to
+# 2.16 um, eight rows and 45 M4 tracks, so that the M4 pins lie on their
+# tracks. Pins between tracks had no access, and the detailed router stopped
+# on them (DRT-0255).
 proc put_macro {inst x y orientation} {
   global core_x core_y
   set x [expr {round($x / 0.054) * 0.054 + $core_x}]
-  set y [expr {round($y / 0.27) * 0.27 + $core_y}]
+  set y [expr {round($y / 2.16) * 2.16 + $core_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -77,13 +77,33 @@ Run ``drt-l3-b`` kept cells a further micron from the pin edge of every macro
 database; 4 um blocked the slicer channel, and a blockage that started at the
 halo covered the rows' end cells). It failed on the same pins at the same
 place. The cause is therefore not the cells next to the pins, and it is not
-found yet: no supply wire on M4 or M5 lies in the strip, and the window banks,
-whose pins face their channels in the same way, were routed past without an
-error. No GDS was written.
+found by this run: no supply wire on M4 or M5 lies in the strip. No GDS was
+written.
+
+Run ``drt-l3-c`` routed globally again without the macro extension and failed
+on the same pins. The cause was then found in the macro placement.
+``flow/macros.tcl`` put every macro on the site and row grid with
+``place_macro -exact``. The window banks stand at y = 69.12 um and above, which
+is a multiple of 2.16 um (eight rows, 45 M4 tracks), so their M4 pins lie on
+tracks. The rings and the vector memories stand at 13.77 um and the corner-turn
+pair at 71.55 um, which are not, and their pins fall between tracks. Placed
+without ``-exact``, ``place_macro`` moved exactly these six macros, by 6 nm
+(y = 13.776) and 18 nm (71.568), and no other. The floorplan now rounds each
+macro's core-relative y to 2.16 um (12.96 and 71.28 um for those macros), which
+keeps them on the row grid that the floorplan check asks for as well.
 
 =========  ===========================  =========================================
 Run        Change                       Result
 =========  ===========================  =========================================
 drt-l3-a   none                         DRT-0255 on 6 pins of the odd ring at 20%
 drt-l3-b   1 um more keep-out at pins   DRT-0255 on the same pins
+drt-l3-c   no macro extension at GRT    DRT-0255 on the same pins
+drt-l3-d   macros snapped to tracks     past 20% with no DRT-0255
 =========  ===========================  =========================================
+
+Run ``drt-l3-d`` is a copy of the ``grt-l3`` database with every macro placed
+again by ``place_macro`` without ``-exact``, then legalized and routed
+globally afresh. Its detailed route went past the point where the other three
+stopped without a single DRT-0255, which confirms the cause. It was not taken
+to the end, so the detailed route, its DRC count and the GDS are still to
+come, from a build with the corrected floorplan.

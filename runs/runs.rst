@@ -25,6 +25,8 @@ grt-l3-b      3      global route        stopped   stopped   n/a        n/a     
 grt-l3        3      global route        +1.5      0         +3.9       0         n/a   n/a          ``route_lanes3.rst``
 drt-l3-a      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
 drt-l3-b      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+drt-l3-c      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+drt-l3-d      3      detailed route      stopped   stopped   n/a        n/a       n/a   n/a          ``route_lanes3.rst``
 signoff-grt   3      sign-off            error     error     error      n/a       n/a   13,150       ``signoff_grt.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 

@@ -250,9 +250,10 @@ set pclk_names {}
 foreach cell [all_registers -clock pclk -cells] {
   dict set pclk_names [[sta::sta_to_db_inst $cell] getName] 1
 }
-# the next scan flop on a chain net, through buffers that repair may add
+# the next scan flop on a chain net, through the buffers that repair may add
+# (long wires from a port get chains of a dozen or more)
 proc next_in_chain {net depth} {
-  if {$net eq "NULL" || $depth > 6} {
+  if {$net eq "NULL" || $depth > 40} {
     return ""
   }
   foreach pin [$net getITerms] {
@@ -274,7 +275,7 @@ proc next_in_chain {net depth} {
 
 # the net that holds the chain's output port, through buffers
 proc last_net {net depth} {
-  if {[llength [$net getBTerms]] > 0 || $depth > 6} {
+  if {[llength [$net getBTerms]] > 0 || $depth > 40} {
     return $net
   }
   foreach pin [$net getITerms] {

@@ -119,3 +119,141 @@ proc size_clock_gates {cell} {
   }
   puts "clock leaves: $count clock gates sized to $cell"
 }
+
+# Clock drivers sized to their loads
+# The builder sizes its buffers for the cluster, not for the wire, and
+# repair_design leaves clock nets alone. On the routed layout of run
+# signoff-drt, 57 tree pins were over 70 ps at SS (worst 100.3 ps), all
+# buffer inputs on the upper nets of gated subtrees, about 1.2 times what the
+# placement parasitics of the same tree gave. A driver whose loads see more
+# than the target takes the next larger cell, in rounds; a net whose driver
+# is at its largest and is still over the target is split below.
+set clock_next_size {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+
+# worst slew at the net's loads, in ps, at the slow corner
+proc clock_load_slew {net} {
+  set worst 0.0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set sta_pin [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+      error "clock leaves: no timing pin for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    foreach vertex [$sta_pin vertices] {
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [get_scenes slow] max 0 3]
+        if {[string is double -strict $value]} {
+          set worst [expr {max($worst, $value)}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [leaf_driver $net] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# refresh is the command that brings the parasitics up to date each round.
+proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}}} {
+  global clock_next_size
+  set db [ord::get_db]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    uplevel #0 $refresh
+    set sized 0
+    set worst 0.0
+    foreach net [clock_nets] {
+      set slew [clock_load_slew $net]
+      set worst [expr {max($worst, $slew)}]
+      set driver [leaf_driver $net]
+      set master [[$driver getMaster] getName]
+      if {$slew > $target && [dict exists $clock_next_size $master]} {
+        $driver swapMaster [$db findMaster [dict get $clock_next_size $master]]
+        incr sized
+      }
+    }
+    puts [format "clock leaves: sizing round %d, worst load slew %.1f ps at SS, %d drivers sized up" $round $worst $sized]
+    if {$sized == 0} {
+      break
+    }
+  }
+}
+
+# Where the wire, not the driver, sets the slew, the half of the loads
+# farther from the driver gets a BUFx16f of its own at its centre. The cell
+# is made in the database: insert_buffer refuses once parasitics are
+# estimated (EST-0104). That half is then clocked one buffer later, which the
+# timing repair after the tree allows for. The caller legalizes.
+proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix split}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  uplevel #0 $refresh
+  set split 0
+  foreach net [clock_nets] {
+    if {[clock_load_slew $net] <= $target} {
+      continue
+    }
+    set driver_pin NULL
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver_pin $pin
+      } else {
+        lassign [$pin getAvgXY] found x y
+        if {!$found} {
+          lassign [[$pin getInst] getLocation] x y
+        }
+        lappend loads [list $x $y $pin]
+      }
+    }
+    if {[llength $loads] < 4} {
+      continue
+    }
+    lassign [$driver_pin getAvgXY] found driver_x driver_y
+    if {!$found} {
+      lassign [[$driver_pin getInst] getLocation] driver_x driver_y
+    }
+    set loads [lsort -integer -decreasing -command [list apply {{x0 y0 a b} {
+      expr {(abs([lindex $a 0] - $x0) + abs([lindex $a 1] - $y0)) - (abs([lindex $b 0] - $x0) + abs([lindex $b 1] - $y0))}
+    }} $driver_x $driver_y] $loads]
+    set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set count [llength $far]
+    set buffer [odb::dbInst_create $block $master clkbuf_${prefix}_$split]
+    $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_${prefix}_$split]
+    $branch setSigType CLOCK
+    foreach load $far {
+      set pin [lindex $load 2]
+      $pin disconnect
+      $pin connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    incr split
+  }
+  puts "clock leaves: $split long clock nets split"
+  return $split
+}

@@ -133,6 +133,14 @@ foreach {pin old_net} $sram_clock_pins {
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
+
+# Clock slew target on placement parasitics: 55 ps, so that the routed
+# tree, about 1.2 times slower at its worst pin (run signoff-drt), keeps the
+# 70 ps limit at SS.
+size_clock_drivers 55.0 3
+if {[split_clock_nets 55.0] > 0} {
+  size_clock_drivers 55.0 2
+}
 estimate_parasitics -placement
 source $project_dir/flow/scan_reorder.tcl
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_leaves.tcl
 
 # Repair on the routed database
 # The hold buffers of the last repair at global route came after the last
@@ -49,120 +50,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# clock drivers sized up
-# repair_design leaves clock nets alone. A tree buffer or gate whose loads
-# see more than clock_slew_target at SS takes the next larger cell, twice
-# at most, which keeps the 70 ps limit at SS with room for the estimate.
-set clock_slew_target 60.0
-set next_size {
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-}
-proc load_slew {net scene} {
-  set worst 0.0
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      continue
-    }
-    set sta_pin [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-    foreach vertex [$sta_pin vertices] {
-      foreach edge {rise fall} {
-        set value [$vertex slew_scenes_string $edge $scene max 0 3]
-        if {[string is double -strict $value]} {
-          set worst [expr {max($worst, $value)}]
-        }
-      }
-    }
-  }
-  return $worst
-}
-set db [ord::get_db]
-foreach round {1 2} {
-  set sized 0
-  set worst_before 0.0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set slew [load_slew $net [get_scenes slow]]
-    set worst_before [expr {max($worst_before, $slew)}]
-    set master [[$driver getMaster] getName]
-    if {$slew > $clock_slew_target && [dict exists $next_size $master]} {
-      $driver swapMaster [$db findMaster [dict get $next_size $master]]
-      incr sized
-    }
-  }
-  puts [format "eco: clock round %d, worst load slew %.1f ps at SS, %d drivers sized up" $round $worst_before $sized]
-  if {$sized == 0} {
-    break
-  }
-}
-
-# long clock nets split
-# Where the wire, not the driver, sets the slew, the half of the loads
-# farther from the driver gets a buffer of its own at its centre. That half
-# is then clocked one buffer later, which the hold repair below allows for.
-set dbu [$block getDbUnitsPerMicron]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [load_slew $net [get_scenes slow]] <= $clock_slew_target} {
-    continue
-  }
-  set driver_pin NULL
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver_pin $pin
-    } else {
-      lassign [$pin getAvgXY] found x y
-      lappend loads [list $x $y $pin]
-    }
-  }
-  if {$driver_pin eq "NULL" || [llength $loads] < 4} {
-    continue
-  }
-  lassign [$driver_pin getAvgXY] found driver_x driver_y
-  set loads [lsort -integer -decreasing -command [list apply {{x0 y0 a b} {
-    expr {(abs([lindex $a 0] - $x0) + abs([lindex $a 1] - $y0)) - (abs([lindex $b 0] - $x0) + abs([lindex $b 1] - $y0))}
-  }} $driver_x $driver_y] $loads]
-  set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-  set sum_x 0
-  set sum_y 0
-  set pins {}
-  foreach load $far {
-    lassign $load x y pin
-    incr sum_x $x
-    incr sum_y $y
-    lappend pins $pin
-  }
-  set count [llength $far]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_eco_$split]
-  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block clknet_eco_$split]
-  $branch setSigType CLOCK
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  incr split
-}
-puts "eco: $split long clock nets split"
+# clock drivers sized up and long clock nets split, on the extracted
+# parasitics (flow/clock_leaves.tcl), with a 60 ps target at SS
+size_clock_drivers 60.0 2 {}
+split_clock_nets 60.0 {} eco
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 4 -max_utilization 70
 repair_timing -setup -setup_margin 0 -max_utilization 70

@@ -21,7 +21,7 @@ ORFS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/mce/base
 NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 
 STAGE_ENV = LANES=$(LANES) FLOW_DIR=$(FLOW_DIR) LIB_COPY=$(LIB_COPY) NETLIST=$(NETLIST) \
-	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) FINAL_FROM=$(FINAL_FROM)
 run_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit $(1) \
 	> $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(2).log; exit 1; }
@@ -39,7 +39,7 @@ INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/clock_leaves.tcl flow/scan_re
 INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
-INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/leaf_guides.tcl
+INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/clock_leaves.tcl flow/leaf_guides.tcl
 INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
 INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
 
@@ -113,11 +113,13 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call digest,5_1_grt) | libs
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
 	$(call run_stage,flow/route_detail.tcl,5_2_route)
 
-# repair on the routed wires
+# Repair on the routed wires, outside the chain: no run of it has finished
+# (runs eco-l3-a and eco-l3-b). FINAL_FROM=5_3_eco fills its database.
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(call digest,5_3_eco) | libs
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(call digest,6_final) | libs
+FINAL_FROM ?= 5_2_route
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(call digest,6_final) | libs
 	$(call run_stage,flow/final.tcl,6_final)
 
 # GDS through KLayout

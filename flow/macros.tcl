@@ -47,9 +47,15 @@ lassign [macro_size fakeram_256x64] ring_width ring_height
 # Each group is two columns of four banks. The pins are on the left edge, so
 # the west column is mirrored and both face the channel, where the bank-side
 # registers are placed. Banks 0 to 3 stand in the west column, 4 to 7 east.
+# Stacked banks stand one rounding step (2.16 um) apart: with no gap, the
+# router's wire into the lowest read-data pin of each upper bank came too
+# close to the lower bank's M4 blockage, 12 M4 spacing misses that it could
+# not mend in 60 passes (run drt-l3-e).
 set bank_channel 14.0
+set bank_gap 2.16
+set bank_pitch [expr {$bank_height + $bank_gap}]
 set group_width [expr {2 * $bank_width + $bank_channel}]
-set group_height [expr {4 * $bank_height}]
+set group_height [expr {4 * $bank_height + 3 * $bank_gap}]
 set top_strip 8.1
 set group_y [expr {$core_height - $top_strip - $group_height}]
 
@@ -60,7 +66,7 @@ set backward_x [expr {$turn_x - 10.8 - $group_width}]
 foreach direction {fwd bwd} group_x [list 0.0 $backward_x] {
   for {set bank 0} {$bank < 8} {incr bank} {
     set inst [find_macro fakeram7_128x64 u_est.u_window.g_bank\[$bank\].u_$direction.u_macro]
-    set y [expr {$group_y + ($bank % 4) * $bank_height}]
+    set y [expr {$group_y + ($bank % 4) * $bank_pitch}]
     if {$bank < 4} {
       put_macro $inst $group_x $y MY
     } else {

@@ -3,7 +3,7 @@ set report_file $flow_dir/reports/5_1_grt.rpt
 set report [open $report_file w]
 
 # overflow after the last incremental pass
-set congestion $flow_dir/reports/5_1_congestion_timing.rpt
+set congestion $flow_dir/reports/5_1_congestion_final.rpt
 set overflow 0
 if {[file exists $congestion]} {
   set stream [open $congestion]

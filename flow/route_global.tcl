@@ -1,6 +1,11 @@
 source [file dirname [info script]]/common.tcl
 
 load_stage $flow_dir/4_cts.odb
+# The router writes a congestion report only where it finds congestion, so
+# those of an earlier run go first.
+foreach name {congestion congestion_design congestion_timing congestion_final} {
+  file delete -force $flow_dir/reports/5_1_$name.rpt
+}
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
@@ -35,18 +40,44 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $flow_dir/reports/5_1_congestion.rpt
 
 # repair on global-route parasitics
+# Margins allow for the routed wires. On the routed layout of run
+# signoff-drt, against this stage's figures of run grt-l3-c: the worst slew
+# rose by about 10% (262 to 289 ps on the same pin), setup at the window
+# banks' SRAM write data fell from +0.7 to -17.6 ps, and hold on the AXI
+# read inputs from +5.0 to -5.7 ps at FF, as the routed tree reaches their
+# registers later than the mean arrival that the input budget counts from.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
+
+# For the hold repair alone, the AXI inputs' early arrival is taken 12 ps
+# before the register nearest the mean clock arrival on this stage's
+# parasitics, where the budget puts it at 0. The constraint files are
+# unchanged, and sign-off times the ports against their own budget.
+set axi_inputs [get_ports {m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
+  m_axi_awready m_axi_wready m_axi_bid m_axi_bresp* m_axi_bvalid}]
+set_input_delay {*}[at_mean_arrival clk] -min -12 $axi_inputs
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 10
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_timing.rpt
+
+# last electrical repair
+# The setup and hold repairs came after the first one: in run grt-l3-c they
+# left 181 pins over the slew limit, the worst 262 ps on a 180 um net.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_final.rpt
 
 global_connect
 check {![catch {check_placement -verbose}]} "placement is legal"

@@ -32,7 +32,7 @@ puts $report "setup, slow corner: [worst max slow]"
 puts $report "hold, fast corner: [worst min fast]"
 puts $report "hold, slow corner: [worst min slow]"
 puts $report "SRAM input hold, fast corner: [worst min fast $sram_data_pins]"
-puts $report [format "setup TNS: %.1f ps" [expr {[total_negative_slack -max] * 1e12}]]
+puts $report [format "setup TNS: %.1f ps" [total_negative_slack -max]]
 lassign [slvt_share] slvt total
 puts $report [format "SLVT %d of %d cells (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 close $report

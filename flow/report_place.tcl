@@ -12,7 +12,7 @@ proc worst {path_delay corner} {
 puts $report "setup, slow corner: [worst max slow]"
 puts $report "hold, fast corner: [worst min fast]"
 puts $report "hold, slow corner: [worst min slow]"
-puts $report [format "setup TNS: %.1f ps" [expr {[total_negative_slack -max] * 1e12}]]
+puts $report [format "setup TNS: %.1f ps" [total_negative_slack -max]]
 
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -70,7 +70,7 @@ puts $report "hold buffers: $hold_buffers"
 puts $report "setup, slow corner: [worst max slow]"
 puts $report "hold, fast corner: [worst min fast]"
 puts $report "hold, slow corner: [worst min slow]"
-puts $report [format "setup TNS: %.1f ps" [expr {[total_negative_slack -max] * 1e12}]]
+puts $report [format "setup TNS: %.1f ps" [total_negative_slack -max]]
 lassign [slvt_share] slvt total
 puts $report [format "SLVT %d of %d cells (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 close $report

@@ -29,8 +29,14 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -distance_between_buffers 50 \
   -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -dont_use_dummy_load
 
+# No dummy loads: the global router routes a clock net that drives an
+# inverter as a signal. In run clean-a, upper nets of the AXI read slots'
+# subtrees with such loads ran up to 180 um on M4-M5, with 141 ps of slew at
+# SS. Without them, the global route of run grt-l3-d gave those nets M6-M7.
+#
 # Clock slew at SS on placement parasitics, tree of run cts-l3: 114 ps on
 # leaf nets whose buffer stood up to 59 um from its flops, 75 ps behind
 # ICGx1 gates, 72 ps at the first buffer 67 um from the clk port, 84 ps on

@@ -39,6 +39,13 @@ signoff-drt   3      sign-off            -17.6     -154.6    -5.7       n/a     
 eco-l3-a      3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``signoff_drt.rst``
 eco-l3-b      3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``signoff_drt.rst``
 grt-fix-a     3      global route copy   n/a       n/a       n/a        n/a       n/a   n/a          ``signoff_drt.rst``
+clean-a       3      detailed placement  +23.6     0         -17.6      n/a       n/a   11,936       ``clean_a.rst``
+clean-a       3      clock tree          -0.3      -0.7      -1.4       n/a       n/a   n/a          ``clean_a.rst``
+clean-a       3      global route        +5.3      0         -4.4       0         n/a   n/a          ``clean_a.rst``
+clean-a       3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``clean_a.rst``
+clean-a       3      sign-off            -4.6      -5.5      -12.0      n/a       0     13,337       ``clean_a.rst``
+grt-l3-d      3      global route        +17.4     0         +0.7       0         n/a   n/a          ``clean_a.rst``
+eco-a         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``clean_a.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -63,3 +70,12 @@ router's own spacing misses; the sign-off DRC deck passed. ``signoff-drt``
 timed the detailed route with extracted parasitics, and its hold figure is at
 FF. Runs ``eco-l3-a`` (killed for memory) and ``eco-l3-b`` (stopped with 1.2
 million router violations in its first pass) wrote no database.
+
+Run ``clean-a`` is ``make signoff`` from a clean checkout of commit
+``a628ead``: every stage from the graded libraries to the GDS, then the whole
+sign-off run and the project's checks. Its clock-tree TNS is the tree
+stage's report, whose TNS figure was printed 1e12 times too large until the
+next commit (-723,754,392,645.1 for -0.72 ps). ``grt-l3-d`` is the tree and
+global route of the same placement without the tree builder's dummy loads;
+``eco-a`` was stopped in its detailed route to free memory.
+

@@ -86,6 +86,10 @@ coverage        pass      99.7% lines, 99.5% branches
 goals, record   open      as listed in ``signoff/pending``
 ==============  ========  =====================================================
 
+With the pending list brought up to date, ``signoff run --only
+clocks,slack,electrical`` on the same build (its own ``--out``) read all three
+checks as OPEN: every miss of this run is on the list.
+
 Sign-off's own figures: 93,107 placed cells, 13,337.3 um2 of cells, 61.95%
 utilization, 715,973 um of wire (M6 120,256 um, M7 15,976 um).
 

@@ -126,9 +126,10 @@ against 55 ps that the tree stage estimated for M5-class wire. The slower
 AXI subtrees also spread the port registers' clock arrival past the 50 ps
 port budget.
 
-The hold misses are on chain links into scan-in pins that the last slew
-repair at global route touched after the hold repair (the stage's own report
-read -4.4 ps at FF on one of them). ``scan_out[29]`` is driven through about
+The hold misses are on chain links into scan-in pins. The global-route
+stage's last slew repair runs after its hold repair, and the stage's own
+report already read -4.4 ps at FF on one of these pins; a hold repair after
+the last slew repair is the likely remedy, not yet tried. ``scan_out[29]`` is driven through about
 150 um of wire from the last buffer of its chain to its pin.
 
 Global route without dummy loads (run grt-l3-d)

@@ -257,3 +257,182 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
   puts "clock leaves: $split long clock nets split"
   return $split
 }
+
+# Leaf groups brought to one arrival
+# The builder balances the tree before the gates are sized, the leaves
+# moved and long nets split, and nothing balances it again. Each cell of
+# the tree gets delay buffers on its clock input for the least delay that
+# every register below it lacks, measured as the mean arrival of each
+# register group at SS against a target, a high percentile of those means.
+# Registers that share a net with cells of the tree get a chain of their own.
+# SRAM clock buffers are left where they are, so the macros stay early.
+proc tree_cell_output {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return NULL
+  }
+  set name [$master getName]
+  if {![string match BUF* $name] && ![string match INV* $name] && ![string match ICG* $name]} {
+    return NULL
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_input_pin {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# Delay cells in front of a pin, or in front of a set of register pins that
+# leave their net for the chain's own; the last cell is given.
+proc insert_delay_chain {pins count cell last_cell} {
+  global clock_delay_index
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set net [[lindex $pins 0] getNet]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  set input_net $net
+  for {set index 0} {$index < $count} {incr index} {
+    set master [$db findMaster [expr {$index == $count - 1 ? $last_cell : $cell}]]
+    set buffer [odb::dbInst_create $block $master clkbuf_delay_$clock_delay_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block clknet_delay_$clock_delay_index]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    set input_net $output_net
+    incr clock_delay_index
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $input_net
+  }
+}
+
+proc balance_clock_tree {clock cell percentile unit_ps rounds {refresh {estimate_parasitics -placement}}} {
+  global clock_delay_index
+  if {![info exists clock_delay_index]} {
+    set clock_delay_index 0
+  }
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set target ""
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    uplevel #0 $refresh
+
+    # registers and tree cells on each net, from the port down
+    set arrival {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    }
+    set order {}
+    set registers {}
+    set cells {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      lappend order $net
+      dict set registers $net {}
+      dict set cells $net {}
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set output [tree_cell_output [$pin getInst]]
+        if {$output ne "NULL"} {
+          dict lappend cells $net $pin
+          lappend pending $output
+        } elseif {[dict exists $arrival $pin] && ![[[$pin getInst] getMaster] isBlock]} {
+          dict lappend registers $net $pin
+        }
+      }
+    }
+
+    # group means and the target, fixed in the first round
+    set means {}
+    foreach net $order {
+      set pins [dict get $registers $net]
+      if {[llength $pins] > 0} {
+        set sum 0.0
+        foreach pin $pins {
+          set sum [expr {$sum + [dict get $arrival $pin]}]
+        }
+        dict set means $net [expr {$sum / [llength $pins]}]
+      }
+    }
+    set sorted [lsort -real [dict values $means]]
+    if {$target eq ""} {
+      set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+    }
+
+    # least need below each net, leaves first
+    set need {}
+    foreach net [lreverse $order] {
+      set least ""
+      if {[dict exists $means $net]} {
+        set least [expr {max(0, int(($target - [dict get $means $net]) / $unit_ps))}]
+      }
+      foreach pin [dict get $cells $net] {
+        set child [tree_cell_output [$pin getInst]]
+        if {[dict exists $need $child]} {
+          set value [dict get $need $child]
+          set least [expr {$least eq "" ? $value : min($least, $value)}]
+        }
+      }
+      if {$least ne ""} {
+        dict set need $net $least
+      }
+    }
+
+    # chains from the port down
+    set added 0
+    set applied [dict create $root 0]
+    foreach net $order {
+      if {![dict exists $need $net]} {
+        continue
+      }
+      set done [dict get $applied $net]
+      set register_pins [dict get $registers $net]
+      set cell_pins {}
+      foreach pin [dict get $cells $net] {
+        if {[dict exists $need [tree_cell_output [$pin getInst]]]} {
+          lappend cell_pins $pin
+        }
+      }
+      foreach pin $cell_pins {
+        set child [tree_cell_output [$pin getInst]]
+        set count [expr {[dict get $need $child] - $done}]
+        if {$count > 0} {
+          insert_delay_chain [list $pin] $count $cell $cell
+          incr added $count
+        }
+        dict set applied $child [expr {$done + max(0, $count)}]
+      }
+      if {[llength $register_pins] > 0 && [llength [dict get $cells $net]] > 0} {
+        set count [expr {max(0, int(($target - [dict get $means $net]) / $unit_ps)) - $done}]
+        if {$count > 0} {
+          insert_delay_chain $register_pins $count $cell BUFx4_ASAP7_75t_L
+          incr added $count
+        }
+      }
+    }
+    incr total $added
+    puts [format "clock leaves: %s balance round %d, group means %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers added" \
+      $clock $round [lindex $sorted 0] [lindex $sorted end] $target $added]
+    if {$added == 0} {
+      break
+    }
+  }
+  return $total
+}

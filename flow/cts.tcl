@@ -21,12 +21,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The gates are sized before the build so that the builder balances the
+# tree with the delays it will keep.
+size_clock_gates ICGx4_ASAP7_75t_L
+
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 20 \
   -distance_between_buffers 50 \
   -balance_levels \
   -repair_clock_nets \
@@ -37,6 +43,11 @@ clock_tree_synthesis \
 # subtrees with such loads ran up to 180 um on M4-M5, with 141 ps of slew at
 # SS. Without them, the global route of run grt-l3-d gave those nets M6-M7.
 #
+# The builder takes the 136 clock gates for macros and clusters them in
+# fours up to 168 um apart by default. In run grt-l3-d that gave the gates'
+# clock pins arrivals from 205 to 402 ps at SS; at most two gates 20 um apart
+# share a buffer here.
+#
 # Clock slew at SS on placement parasitics, tree of run cts-l3: 114 ps on
 # leaf nets whose buffer stood up to 59 um from its flops, 75 ps behind
 # ICGx1 gates, 72 ps at the first buffer 67 um from the clk port, 84 ps on
@@ -44,7 +55,6 @@ clock_tree_synthesis \
 # the port gets a buffer of its own, and the builder buffers the trunk every
 # 50 um.
 move_leaf_buffers 10
-size_clock_gates ICGx4_ASAP7_75t_L
 buffer_clock_port clk BUFx16f_ASAP7_75t_L
 
 proc input_net {inst} {
@@ -147,6 +157,11 @@ size_clock_drivers 55.0 3
 if {[split_clock_nets 55.0] > 0} {
   size_clock_drivers 55.0 2
 }
+
+# In run tree-d, these steps left the register groups' mean arrivals 277
+# to 408 ps at SS (482 ps at the latest pin): the builder's latency balancing
+# ran before them.
+balance_clock_tree clk BUFx2_ASAP7_75t_L 0.95 20.0 4
 estimate_parasitics -placement
 source $project_dir/flow/scan_reorder.tcl
 

@@ -1,15 +1,11 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/clock_leaves.tcl
 source [file dirname [info script]]/leaf_guides.tcl
 
 # Repair on the routed database
-# The routed wires differ from the global routes, so slew, capacitance,
-# setup and hold are repaired once more on parasitics extracted from the
-# routed wires. New and resized cells are legalized with the others locked.
-# The router is then run afresh on a new global route: in run eco-l3-b, a
-# detailed route that kept the unchanged nets' wires reported 1.2 million
-# violations in its first pass. A fresh route changes every wire, so the
-# repair keeps margins for it.
+# Slew, capacitance, setup and hold are repaired once more on parasitics
+# extracted from the routed wires. Only new, resized and moved cells are
+# placed again, and only the nets whose pins changed lose their wires, so the
+# router routes those alone and keeps every other wire.
 load_stage $flow_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_mode_sdc func
@@ -17,6 +13,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.05
+set_macro_extension 2
 # estimates for the nets that the repair makes
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
@@ -47,28 +46,46 @@ proc report_misses {label} {
   }
 }
 
+# every cell's master, place and nets before the repair
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc cell_nets {inst} {
+  set nets {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 extract_routed 5_2_route
 report_misses "before repair"
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [cell_state $inst] [cell_nets $inst]]
 }
-# clock drivers sized up and long clock nets split, on the extracted
-# parasitics (flow/clock_leaves.tcl), with a 60 ps target at SS
-size_clock_drivers 60.0 2 {}
-split_clock_nets 60.0 {} eco
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 10
-# the hold buffers' nets, electrically
-repair_design -slew_margin 15 -cap_margin 15
+
+# The router's state of the whole block is built before the edits, so
+# that the edited nets get new guides beside the unchanged ones.
+global_route -start_incremental
+
+# The margins are small: the wires that stay keep their parasitics, and the
+# rerouted nets are short.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
+repair_design -slew_margin 10 -cap_margin 10
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [cell_state $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -78,47 +95,66 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_connect
 
+# nets whose pins were added, removed, resized or moved
+set touched [dict create]
 set new_cells 0
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr new_cells
-  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  } elseif {[lindex [dict get $before $name] 0] ne [cell_state $inst]} {
     incr changed_cells
+  } elseif {[lindex [dict get $before $name] 1] eq [cell_nets $inst]} {
+    dict unset before $name
+    continue
+  }
+  foreach net [cell_nets $inst] {
+    dict set touched $net 1
+  }
+  if {[dict exists $before $name]} {
+    foreach net [lindex [dict get $before $name] 1] {
+      dict set touched $net 1
+    }
+    dict unset before $name
   }
 }
-puts "eco: $new_cells cells added, $changed_cells resized or moved"
-global_connect
+set removed_cells [dict size $before]
+dict for {name state} $before {
+  foreach net [lindex $state 1] {
+    dict set touched $net 1
+  }
+}
+puts "eco: $new_cells cells added, $changed_cells resized or moved, $removed_cells removed"
 
-# every signal and clock wire goes, and the design is routed afresh
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+set rerouted 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
+    incr rerouted
   }
 }
-puts "eco: wires of $destroyed nets removed"
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+puts "eco: wires of $rerouted nets removed"
 file delete -force $flow_dir/reports/5_3_congestion.rpt
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.05
-set_macro_extension 2
-global_route -congestion_iterations 20 -allow_congestion \
-  -congestion_report_file $flow_dir/reports/5_3_congestion.rpt
-check {![file exists $flow_dir/reports/5_3_congestion.rpt]} "the new global route has no overflow"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_congestion.rpt
+check {![file exists $flow_dir/reports/5_3_congestion.rpt]} "the incremental global route has no overflow"
+
+raise_trunk_guides
 lower_leaf_guides
 set_routing_layers -signal M2-M7
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $flow_dir/reports/5_3_eco_drc.rpt
-check {![catch {check_placement -verbose}]} "placement is legal after the ECO"
+set violations -1
+if {[file exists $flow_dir/reports/5_3_eco_drc.rpt]} {
+  set stream [open $flow_dir/reports/5_3_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+check {$violations == 0} "the router ends with no violations ($violations)"
+check {![catch {check_placement -verbose}]} "placement is legal after the repair"
 write_stage 5_3_eco
 
 extract_routed 5_3_eco

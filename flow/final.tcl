@@ -1,8 +1,8 @@
 source [file dirname [info script]]/common.tcl
 
-# The detailed route is filled; FINAL_FROM=5_3_eco fills the repair stage's
-# database instead.
-load_stage $flow_dir/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_2_route"}].odb
+# The repair stage's database is filled; FINAL_FROM=5_2_route fills the
+# detailed route instead.
+load_stage $flow_dir/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_3_eco"}].odb
 
 # fill
 # Decaps go first, so that they take the larger gaps. The placer fills each

@@ -39,7 +39,7 @@ INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/clock_leaves.tcl flow/scan_re
 INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
-INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/clock_leaves.tcl flow/leaf_guides.tcl
+INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/leaf_guides.tcl
 INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
 INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
 
@@ -113,12 +113,11 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call digest,5_1_grt) | libs
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
 	$(call run_stage,flow/route_detail.tcl,5_2_route)
 
-# Repair on the routed wires, outside the chain: no run of it has finished
-# (runs eco-l3-a and eco-l3-b). FINAL_FROM=5_3_eco fills its database.
+# repair on the routed wires, then fill
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(call digest,5_3_eco) | libs
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 
-FINAL_FROM ?= 5_2_route
+FINAL_FROM ?= 5_3_eco
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(call digest,6_final) | libs
 	$(call run_stage,flow/final.tcl,6_final)
 
@@ -145,10 +144,20 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 || { tail -20 logs/6_gds.log; exit 1; }
 	mv $(FLOW_DIR)/6_final.tmp.gds $@
 
+# clock arrival at every register by the gate above it
+TREE_DB ?= $(FLOW_DIR)/4_cts.odb
+TREE_PARASITICS ?= placement
+report-tree: | libs
+	$(STAGE_ENV) TREE_DB=$(TREE_DB) TREE_PARASITICS=$(TREE_PARASITICS) \
+		TREE_REPORT=$(FLOW_DIR)/reports/tree_$(basename $(notdir $(TREE_DB))).txt \
+		$(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/report_clock_tree.tcl \
+		> $(FLOW_DIR)/logs/report_tree.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/report_tree.log; exit 1; }
+	cat $(FLOW_DIR)/reports/tree_$(basename $(notdir $(TREE_DB))).txt | sed -n '/^class/,$$p'
+
 cts: libs $(FLOW_DIR)/4_cts.odb
 route-global: libs $(FLOW_DIR)/5_1_grt.odb
 route: libs $(FLOW_DIR)/5_2_route.odb
 eco: libs $(FLOW_DIR)/5_3_eco.odb
 gds: libs $(FLOW_DIR)/6_final.gds
 
-.PHONY: cts route-global route eco gds
+.PHONY: cts route-global route eco gds report-tree

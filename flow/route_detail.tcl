@@ -7,6 +7,7 @@ read_mode_sdc func
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M7
+raise_trunk_guides
 lower_leaf_guides
 detailed_route \
   -droute_end_iter 64 -verbose 1 \

@@ -55,26 +55,30 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_cong
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
 
+# electrical repair after the setup repair
+# In run grt-l3-c the setup and hold repairs came after the only one and
+# left 181 pins over the slew limit, the worst 262 ps on a 180 um net.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_timing.rpt
+
+# Hold is repaired last. In run clean-a a slew repair after it left -4.4 ps
+# at FF on a scan-in pin here, and -12.0 ps at sign-off.
+#
 # For the hold repair alone, the AXI inputs' early arrival is taken 12 ps
 # before the register nearest the mean clock arrival on this stage's
 # parasitics, where the budget puts it at 0. The constraint files are
 # unchanged, and sign-off times the ports against their own budget.
 set axi_inputs [get_ports {m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
   m_axi_awready m_axi_wready m_axi_bid m_axi_bresp* m_axi_bvalid}]
+estimate_parasitics -global_routing
 set_input_delay {*}[at_mean_arrival clk] -min -12 $axi_inputs
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 10
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_timing.rpt
-
-# last electrical repair
-# The setup and hold repairs came after the first one: in run grt-l3-c they
-# left 181 pins over the slew limit, the worst 262 ps on a 180 um net.
-estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_final.rpt

@@ -1,11 +1,15 @@
 set block [ord::get_db_block]
-set scan_bucket_ps 10.0
 set chain_count 32
 
-# The chains keep their flops, now in order of falling clock arrival, so that
-# every shift step goes to a flop clocked no later and needs no hold buffer.
-# Each end is a flop clocked near the mean, which is what the port budgets
-# assume.
+# The chains keep their flops, now in the order of the clock tree: flops of
+# one leaf net together, by falling clock arrival, and the leaf nets in
+# depth-first order of the tree, so that each shift step runs between flops
+# that share most of their clock path. Hold at a scan-in pin depends on the
+# part of the two clock paths that is not shared, which the timing derates
+# widen. Ordered by arrival alone over a balanced tree, the steps ran
+# between distant subtrees and 6,163 hold buffers went on scan-in pins (run
+# tree-f). Each end is a flop clocked near the mean, which is what the port
+# budgets assume.
 # Placement repair may have buffered a shift net, so the search goes through
 # buffers.
 proc buffered_loads {net {visited_name {}}} {
@@ -71,6 +75,66 @@ proc mean_arrival {clock} {
 }
 set means [list clk [mean_arrival clk] pclk [mean_arrival pclk]]
 
+# clock nets in depth-first order from each port
+proc tree_order {} {
+  set order {}
+  set index 0
+  foreach port {clk pclk} {
+    set stack [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $stack] > 0} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $order $net]} {
+        continue
+      }
+      dict set order $net [incr index]
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set inst [$pin getInst]
+        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $order
+}
+set tree_index [tree_order]
+set end_window_ps 10.0
+
+proc port_centre {port_name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the flop of a list nearest a port; a chain's tail must not be a
+# synchronizer's first stage
+proc nearest_flop {entries port_name exclude} {
+  lassign [port_centre $port_name] port_x port_y
+  set best NULL
+  set best_distance 0
+  foreach entry $entries {
+    set inst [lindex $entry 0]
+    if {$inst eq $exclude || ($exclude ne "" && [first_stage $inst])} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set record [open $flow_dir/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head_net NULL
@@ -93,48 +157,53 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set timed {}
   foreach inst $flops {
-    set arrival [clock_arrival $inst]
-    lassign [$inst getLocation] x y
-    lappend timed [list $inst $arrival [expr {int($arrival / $scan_bucket_ps)}] $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $tree_index $clock_net]} {
+      error "scan_reorder: [$inst getName] is not on the clock tree"
+    }
+    lappend timed [list $inst [clock_arrival $inst] [dict get $tree_index $clock_net]]
   }
   set mean [dict get $means [expr {$chain < 30 ? "clk" : "pclk"}]]
 
-  # ends near the mean arrival
+  # ends near the mean arrival, and near their ports
+  # Among the flops within a few ps of the mean, the head is the one nearest
+  # scan_in and the tail the one nearest scan_out. Chosen by arrival alone,
+  # the tail of one chain in run clean-a stood about 150 um from its port.
   set by_distance {}
   foreach entry $timed {
     lappend by_distance [list {*}$entry [expr {abs([lindex $entry 1] - $mean)}]]
   }
-  set by_distance [lsort -real -index 4 $by_distance]
-  set head [lindex $by_distance 0 0]
-  set tail NULL
-  foreach entry [lrange $by_distance 1 end] {
-    if {![first_stage [lindex $entry 0]]} {
-      set tail [lindex $entry 0]
-      break
+  set by_distance [lsort -real -index 3 $by_distance]
+  set window [expr {[lindex $by_distance 0 3] + $end_window_ps}]
+  set near_mean {}
+  foreach entry $by_distance {
+    if {[lindex $entry 3] <= $window} {
+      lappend near_mean $entry
+    }
+  }
+  set head [nearest_flop $near_mean "scan_in\[$chain\]" {}]
+  set tail [nearest_flop $near_mean "scan_out\[$chain\]" $head]
+  if {$tail eq "NULL"} {
+    foreach entry [lrange $by_distance 1 end] {
+      if {[lindex $entry 0] ne $head && ![first_stage [lindex $entry 0]]} {
+        set tail [lindex $entry 0]
+        break
+      }
     }
   }
   if {$tail eq "NULL"} {
     error "scan_reorder: chain $chain has no flop that can drive its output"
   }
 
-  # body by falling arrival, a serpentine in each bucket
+  # body in tree order, by falling arrival on each leaf net
   set body {}
   foreach entry $timed {
     if {[lindex $entry 0] ne $head && [lindex $entry 0] ne $tail} {
       lappend body $entry
     }
   }
-  set order [list $head]
-  set upward 1
-  foreach bucket [lsort -integer -decreasing -unique [lmap entry $body {lindex $entry 2}]] {
-    set members [lsearch -all -inline -index 2 $body $bucket]
-    set members [lsort -integer [expr {$upward ? "-increasing" : "-decreasing"}] -index 3 $members]
-    foreach entry $members {
-      lappend order [lindex $entry 0]
-    }
-    set upward [expr {!$upward}]
-  }
-  lappend order $tail
+  set body [lsort -integer -index 2 [lsort -real -decreasing -index 1 $body]]
+  set order [list $head {*}[lmap entry $body {lindex $entry 0}] $tail]
 
   # rewire
   foreach inst $flops {

@@ -58,7 +58,8 @@
       "+test=cases +case=frames",
       "+test=cases +case=edges:wide",
       "+test=latency +case=stress",
-      "+test=cases +case=smooth:blink"
+      "+test=cases +case=smooth:blink",
+      "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

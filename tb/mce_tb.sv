@@ -1455,6 +1455,183 @@ module mce_tb;
     expect_true(done && !error && value == 32'h0, $sformatf("access held across presetn read %h (error %0d)", value, error));
   endtask
 
+  // field done events, polled through resets; an access that presetn cuts short is dropped
+  int field_events = 0;
+  bit event_polling = 0;
+  realtime event_time = 0;
+  realtime response_time = 0;
+
+  task automatic poll_field_events();
+    logic [31:0] status;
+    logic error;
+    bit done;
+    while (event_polling) begin
+      u_apb.access(1'b0, RegIrqStatus, 0, 4'h0, status, error, done);
+      if (done && !error && status[1]) begin
+        field_events++;
+        event_time = $realtime;
+        u_apb.access(1'b1, RegIrqStatus, {28'h0, FieldDone}, 4'hF, status, error, done);
+      end
+    end
+  endtask
+
+  function automatic string reset_name(int kind);
+    return kind == 0 ? "rst_n" : kind == 1 ? "presetn" : kind == 2 ? "both" : "no reset";
+  endfunction
+
+  // the raw resets at minimum length, from a moment between clk edges
+  task automatic pulse_reset(int kind);
+    #(period_ns * 0.3);
+    if (kind != 1) rst_n = 1'b0;
+    if (kind != 0) presetn = 1'b0;
+    #(reset_min_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // COMMIT_FRAME from a given pclk cycle after a reset ends, with no frame pending before it
+  task automatic commit_after_reset(int kind, int delay);
+    logic [31:0] value;
+    logic error;
+    repeat (delay) @(posedge pclk);
+    command(CommitFrame, error);
+    core_ready(2000.0);
+    repeat (5) @(posedge pclk);
+    reg_read(RegCoreStatus, value);
+    expect_true(value[2] == !error, $sformatf("COMMIT_FRAME %0d pclk cycles after %s %s, FRAME_PENDING %0d", delay,
+                                              reset_name(kind), error ? "failed" : "completed", value[2]));
+    $display("COMMIT_FRAME %0d pclk cycles after %s: %s", delay, reset_name(kind), error ? "PSLVERR" : "accepted");
+  endtask
+
+  // one-block field, cut by a reset at a given clk cycle after its write response
+  task automatic reset_during_event(int kind, int offset, output bit delivered);
+    logic [31:0] status;
+    longint reads;
+    longint writes;
+    int events_before;
+    int waited;
+    bit answered;
+
+    u_check.clear_counts();
+    command_ok(CommitFrame);
+    events_before = field_events;
+    reads = 0;
+    writes = 0;
+    event_polling = 1;
+    fork
+      poll_field_events();
+      begin
+        u_field.pulse();
+        answered = 0;
+        waited = 0;
+        while (!answered && waited < 4000) begin
+          @(posedge clk);
+          answered = bvalid && bready && bid;
+          waited++;
+        end
+        response_time = $realtime;
+        expect_true(answered, $sformatf("%s at cycle %0d: the field's write response never came", reset_name(kind), offset));
+        repeat (offset) @(posedge clk);
+        reads = u_check.ar_bursts;
+        writes = u_check.aw_bursts;
+        if (kind >= 0) pulse_reset(kind);
+        // long enough for a handshake left in flight to end
+        repeat (20) @(posedge pclk);
+        event_polling = 0;
+      end
+    join
+    delivered = field_events > events_before;
+    expect_true(field_events - events_before <= 1, $sformatf("%s at cycle %0d: %0d field done events for one field",
+                                                      reset_name(kind), offset, field_events - events_before));
+    expect_true(u_check.ar_bursts == reads && u_check.aw_bursts == writes,
+                $sformatf("%s at cycle %0d: AXI traffic after the field ended", reset_name(kind), offset));
+    expect_true(u_check.tag_bursts[1] == 1, $sformatf("%s at cycle %0d: field 0 wrote %0d bursts, expected 1",
+                                                      reset_name(kind), offset, u_check.tag_bursts[1]));
+    core_ready(2000.0);
+    if (kind > 0) begin
+      tiny_program();
+    end else if (kind < 0) begin
+      // the field counter returns to 0 while the warp is disabled
+      reg_write(RegCtrl, 32'h0);
+    end
+    if (kind != 0) reg_write(RegCtrl, 32'h1);
+    reg_read(RegCoreStatus, status);
+    expect_true(status[2:0] == 0, $sformatf("%s at cycle %0d: CORE_STATUS %h", reset_name(kind), offset, status));
+  endtask
+
+  task automatic test_reset_cross();
+    bit delivered;
+    int span;
+    int lost;
+    int taken;
+
+    load_case("edges");
+    mark_fields_a();
+
+    // both resets at minimum length from the start state; they are low from time 0
+    #(reset_min_ns - $realtime);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    commit_after_reset(2, 0);
+    reg_check(RegIrqStatus, 32'h0);
+    check_reset_values("after the first reset");
+    quiet_window(500.0, "after the first reset");
+    pulse_reset(0);
+    core_ready(2000.0);
+    tiny_program();
+    reg_write(RegCtrl, 32'h1);
+    tiny_estimation("first start after the first reset");
+
+    // an access in each of the first pclk cycles after each reset
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        // a core reset first clears the frame that the last step left pending
+        if (kind == 1) begin
+          pulse_reset(0);
+          core_ready(2000.0);
+        end
+        pulse_reset(kind);
+        commit_after_reset(kind, delay);
+      end
+    end
+
+    // both resets in each clk cycle of a command handshake; run reset_min takes every third
+    pulse_reset(0);
+    core_ready(2000.0);
+    tiny_program();
+    reg_write(RegCtrl, 32'h1);
+    tiny_estimation("reference");
+    span = int'(command_span / period_ns) + 4;
+    outcome_error = 0;
+    outcome_okay = 0;
+    outcome_cut = 0;
+    for (int offset = 0; offset < span; offset++) reset_during_command(2, offset);
+    $display("reset both in each cycle of the handshake: %0d PSLVERR, %0d OKAY, %0d cut short, at %0.0f ns",
+             outcome_error, outcome_okay, outcome_cut, $realtime);
+
+    // a reset in each clk cycle of the field done handshake
+    reset_during_event(-1, 0, delivered);
+    expect_true(delivered, "no field done event without a reset");
+    // about four pclk cycles past the reference event, by when the handshake is idle again
+    span = int'((event_time - response_time) / period_ns) + 40;
+    $display("field done read %0.1f ns after the last write response; resets swept over %0d clk cycles",
+             event_time - response_time, span + 1);
+    for (int kind = 0; kind < 3; kind++) begin
+      lost = 0;
+      taken = 0;
+      for (int offset = 0; offset <= span; offset++) begin
+        reset_during_event(kind, offset, delivered);
+        if (delivered) taken++;
+        else lost++;
+      end
+      expect_true(delivered, $sformatf("%s after the field done handshake: the event was lost", reset_name(kind)));
+      $display("reset %s across the field done handshake: %0d delivered, %0d dropped, at %0.0f ns",
+               reset_name(kind), taken, lost, $realtime);
+    end
+    reset_during_event(-1, 0, delivered);
+    expect_true(delivered, "no field done event after the last reset");
+  endtask
+
   // run selection
 
   string test;
@@ -1534,6 +1711,10 @@ module mce_tb;
       "registers": begin
         u_dram.read_latency = 10;
         test_registers();
+      end
+      "reset_cross": begin
+        u_dram.read_latency = 10;
+        test_reset_cross();
       end
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -308,6 +308,13 @@ flight. While a domain is in reset, its ports accept no transfer: ``pready``
 stays low during ``presetn``, and the AXI valid and ready outputs stay low during
 ``rst_n``.
 
+The ``pclk`` copy of the core's reset state comes out of the APB reset
+asserted and clears two ``pclk`` cycles after the APB side leaves reset, and
+after ``rst_n`` it clears two ``pclk`` cycles after the core does. Until then
+``STATUS.CORE_RESET`` reads 1 and a command completes with PSLVERR and has no
+effect, so software polls ``STATUS.CORE_RESET`` after either reset before its
+first command.
+
 Scan
 ====
 
@@ -315,35 +322,30 @@ Full scan replaces every flip-flop with an ASAP7 ``SDFH`` cell, whose output QN
 inverts the chain. The flow stitches 32 chains of at most 500 flops by
 location. ``pclk`` flops have chains of their own, and no chain ends on the first
 stage of a synchronizer. The clock gates' test enable is ``scan_en``. The scan
-ports are declared in the RTL with ``scan_out`` tied low.
+ports are declared in the RTL with ``scan_out`` tied low. The shift clock is
+``clk`` for chains 0 to 29 and ``pclk`` for chains 30 and 31, both at 100 MHz
+in the ``shift`` mode. In run ``clean-a`` chains 0 to 29 hold 456 or 457 flops
+and chains 30 and 31 hold 338.
 
 Sizes and margins
 =================
 
 ``LANES`` is 3. The first synthesis at the aged SS corner gave 85,675
-instances at four lanes and 78,184 at three, about 7,500 a lane, so three
-lanes come nearest the planned 50,000 instances (design review R8). The adder
-tree of each lane was then registered every two levels instead of every level,
-and the synthesis at three lanes now gives 77,561 instances, of which 14,394
-are flip-flops (13,740 on ``clk`` and 676 on ``pclk``), and 10,510 um2 of
-standard cells.
+instances at four lanes and 78,184 at three, about 7,500 a lane, and three is
+the accepted lane count nearest the 50,000 instances of the requirements
+(design review R8). The planned size is therefore about 78,000 instances at
+``LANES`` = 3. The 50,000 was an estimate made for four lanes before any
+synthesis, and the design is neither padded nor cut to reach it. The adder
+tree of each lane is registered every two levels. Synthesis of the frozen RTL
+that keeps the register names (run ``synth-l3-b``) gives 77,806 instances, of
+which 14,380 are flip-flops (13,704 on ``clk`` and 676 on ``pclk``). The routed
+layout of run ``clean-a`` holds 93,107 cells, the clock tree and the hold and
+repair buffers included.
 
 At three lanes a dy row takes 22 cycles, a direction 726 and a block 1,452
 plus the drain, against the goal of 1,150 x 4 / 3 = 1,533 cycles. A full frame
 then takes about 11.9M of the 16.7M cycles, and the warp's 6.3M run
 concurrently.
-
-The core is sized for 56% utilization of all instance area, macros included,
-after scan replacement and with synthesis buffers removed: 10,694 um2 of macros
-and 11,179 um2 of cells give 21,873 um2. With an even number of rows (598)
-the core is exactly 3:2 at 242.190 x 161.460 um, 55.93% full.
-With margins of 3.24 um east and west and 2.16 um north and south the die is
-248.670 x 165.780 um, 3:2 like the core. The window groups (47.4 x 86.4 um
-each) and the corner-turn pair fill the upper band, and the ring and vector
-memories stand in the lower band.
-
-Scan holds the ``clk`` flops on 30 chains of at most 458 and the ``pclk``
-flops on two chains of 338, 32 chains in all.
 
 RTL freeze
 ==========
@@ -353,8 +355,8 @@ aged SS corner has 10,510.2 um2 of standard cells and 10,694.1 um2 of macros.
 Synthesis that keeps the register names of the RTL (register arrays mapped
 word by word, state machines not recoded) gives 10,540.5 um2 and 14,380
 flip-flops from the same RTL, which leaves the outline unchanged.
-The outline follows from 56% utilization as derived above and is fixed from
-here on:
+The outline follows from 56% utilization as derived under Floorplan and is
+fixed from here on:
 
 ==========  ==================  ======================================
 Item        Size (um)           Note
@@ -367,6 +369,297 @@ The outline never grows. A later RTL change needs a reason from a report, a
 design review finding or a failing test, and the run that gives the reason is
 named in its commit.
 
+Floorplan
+=========
+
+Outline
+-------
+
+The core is sized so that every instance after scan replacement, macros
+included and before taps and repair, fills 56% of it. At RTL freeze that is
+10,694 um2 of macros and 11,179 um2 of cells with the synthesis buffers
+removed, 21,873 um2 in all, which asks for 39,059 um2 of core. The height is
+rounded to an even number of 0.27 um rows (598), so that one and a half times
+it is a whole number of 0.054 um sites, and the core becomes exactly 3:2 at
+242.190 x 161.460 um (39,104.0 um2, 55.93% full). Margins of 60 sites east
+and west (3.24 um) and 8 rows north and south (2.16 um) keep the die
+248.670 x 165.780 um at 3:2 as well.
+
+Macro groups
+------------
+
+The memories are grouped by the unit that reads them, and the units are placed
+along the data flow: fetch from the south edge, search in the upper band,
+vectors and the warp in the lower band, and plane words back out at the
+south-east. Positions below are in um from the core's lower-left corner, as
+``flow/macros.tcl`` computes them from the macro sizes. Every corner is rounded
+to the site width and to 2.16 um (eight rows, 45 M4 tracks), so the macros'
+M4 pins lie on their tracks.
+
+================  =======================  =======================  =========================================
+Group             Macros                   Place                    Reason
+================  =======================  =======================  =========================================
+Forward window    8 x ``fakeram7_128x64``  west edge of the upper   previous-frame banks next to the SAD
+                  (banks 0 to 3 ``MY``,    band, x 0 to 47.44,      array, which they feed with 512 bits a
+                  4 to 7 ``R0``)           y 60.48 to 153.36        cycle over their east column
+SAD array         none                     between the window       window shift register, lanes and lane
+                                           groups, x 47.44 to       merge; may spread into the middle of the
+                                           138.51, from y 60.48 up  lower band
+Backward window   8 x ``fakeram7_128x64``  east of the SAD array,   next-frame banks, mirror image of the
+                  (as forward)             x 138.51 to 185.95,      forward group; bus over the west column
+                                           y 60.48 to 153.36
+Corner turn       2 x ``fakeram_256x128``  north-east corner,       slicer above the warp that fills it; the
+                  (``MY``, ``R0``)         x 196.78 to 242.17,      write master beneath it at the south-east
+                                           y 69.12 to 153.12
+Vector rows       2 x ``fakeram7_256x32``  lower band, centred at   beside ``mce_vsel`` under the west half
+                  (``MY``, ``R0``)         36% of the core width,   of the SAD array
+                                           x 74.79 to 99.62,
+                                           y 8.64 to 50.64
+Source-tile ring  2 x ``fakeram_256x64``   lower band, centred at   beside the resampler, under the backward
+                  (``MY``, ``R0``)         70% of the core width,   group, fed by the read master
+                                           x 147.42 to 191.68,
+                                           y 8.64 to 50.64
+================  =======================  =======================  =========================================
+
+Each macro has its pins on one long edge. Each pair, and each column of a
+window group, is mirrored so that its pins face a channel between the two,
+where the wrapper's registers are placed. The AXI read master stands at the
+south-west next to its pins, the write master at the south-east, the scheduler
+in the middle of the lower band and ``mce_apb`` at the west edge.
+
+Channels and keep-outs
+----------------------
+
+=================================================  ========  ================================================
+Item                                               Size      Note
+=================================================  ========  ================================================
+Channel inside a window group                      14.0 um   bank-side registers of both columns
+Gap between stacked window banks                   2.16 um   with no gap the router left 12 M4 spacing
+                                                             misses at the upper banks' lowest pins
+                                                             (run ``drt-l3-e``)
+Channel between the corner-turn macros             12.0 um   slicer staging row and plane gather
+Backward group to corner turn                      10.8 um
+Channel between the vector row memories            8.1 um
+Channel between the ring memories                  10.8 um
+Strip between the window groups and the core top   8.1 um    SAD array registers
+Lower band to window groups                        2.0 um    at least
+Macro halo                                         2.0 um    rows stop short of it, so no cell is placed
+                                                             there; taps and the SRAM grid keep the same
+                                                             halo; the global router extends each macro
+                                                             by 2 gcells
+=================================================  ========  ================================================
+
+The banks block M1 to M4 and the M5 straps run north to south, so the 512-bit
+read bus of each window group leaves its channel over the inner bank column on
+M6 alone (about 1,170 free tracks over the column). Over the inner columns M6
+carries only the regular straps. The plan also keeps clock trunk wires off M6
+there, but no script enforces that yet.
+
+Pins
+----
+
+The pins are placed by ``flow/pins.tcl`` in regions given as fractions of the
+die width, and then by ``place_pins`` next to their cells, on M5 along the
+north and south edges and on M4 along the west edge, at least two tracks
+apart and 2 um from the corners. The supply pins are on M9.
+
+=====  ====  ======================================  ==========================
+Edge   Pins  Ports                                   Region
+=====  ====  ======================================  ==========================
+South  322   AXI read master                         2% to 45% of the die width
+South  3     ``clk``, ``rst_n``, ``field_start``     47% to 53%
+South  354   AXI write master                        55% to 98%
+West   88    APB slave and ``irq``                   y 4.0 um up to 4 um below
+                                                     the forward window group
+                                                     (58.64 um)
+North  65    ``scan_en``, ``scan_in``, ``scan_out``  2% to 98%
+=====  ====  ======================================  ==========================
+
+Floorplan figures of run clean-a
+--------------------------------
+
+==========================================  =====================================
+Figure                                      Run ``clean-a``
+==========================================  =====================================
+Instances at the floorplan                  21,904.6 um2, 56.02% of the core
+Utilization with taps                       56.21% (11,286.1 um2 of cells,
+                                            10,694.1 um2 of macros)
+Utilization after routing                   61.46% (13,337.3 um2 of cells)
+Macros                                      22, each in its planned orientation,
+                                            on the site and row grid, fixed
+Rows inside a macro halo                    0
+M6 straps over an inner bank column         34 of at most 38, on both groups
+Pins                                        every pin on its planned edge and
+                                            layer
+Global route overflow                       0
+==========================================  =====================================
+
+Power grid
+==========
+
+The grid is built by ``flow/pdn.tcl`` for one domain (``VDD``, ``VSS``). The
+block's supply pins are the M9 straps, and M8 and M9 carry nothing else.
+
+=====  ==========  ==========================  ========  ========  =======
+Layer  Direction   Use                         Width     Spacing   Pitch
+=====  ==========  ==========================  ========  ========  =======
+M1     along rows  rails on the cell rows      0.018 um            0.54 um
+M2     along rows  rails over the M1 rails     0.018 um            0.54 um
+M5     vertical    straps over the core        0.120 um  0.072 um  5.4 um
+M5     vertical    straps over each macro      0.120 um  0.072 um  2.7 um
+M6     horizontal  straps                      0.288 um  0.096 um  5.4 um
+M7     vertical    straps                      0.544 um  0.352 um  10.8 um
+M8     horizontal  straps                      1.6 um    1.6 um    21.6 um
+M9     vertical    straps and the supply pins  1.6 um    1.6 um    21.6 um
+=====  ==========  ==========================  ========  ========  =======
+
+The rails connect to M5 through via stacks at every strap crossing, and each
+layer to the next from M5 up. The stock M6 to M7 and M8 to M9 via arrays break
+the DRC deck's cut spacing, so their cuts are spread to 0.078 um and 0.114 um
+pitches. The SRAMs' supply pins are M4 bars across each macro. The macro
+straps on M5 at 2.7 um connect them to the core grid's M6, and the same 2 um
+halo as the placement keeps the rails away from the macros.
+
+Static IR drop must stay within 2% of the supply on each rail. The SRAM views
+carry no power, so the analysis takes the powers of the requirements:
+
+======================  =====  ========  ========
+Macro                   Count  Each      Total
+======================  =====  ========  ========
+``fakeram7_128x64``     16     2.0 mW    32.0 mW
+``fakeram_256x64``      2      2.5 mW    5.0 mW
+``fakeram_256x128``     2      4.0 mW    8.0 mW
+``fakeram7_256x32``     2      1.5 mW    3.0 mW
+======================  =====  ========  ========
+
+These 48.0 mW are an assumption, so every IR figure is an estimate.
+
+======================================  ==========================================
+Figure                                  Run ``clean-a``
+======================================  ==========================================
+IR drop on VDD                          1.41% (9.89 mV), worst at an SRAM clock
+                                        buffer in the backward window channel
+IR drop on VSS                          1.22% (8.53 mV), worst at forward window
+                                        bank 2
+Supply pins                             11 VDD and 12 VSS shapes on M9, taken as
+                                        ideal supplies
+Power, workload run at TT               137.19 mW
+Grid connectivity                       every supply pin and shape connected
+======================================  ==========================================
+
+Clock tree
+==========
+
+Structure
+---------
+
+``clk`` enters on the south edge and drives a ``BUFx16f`` beside the port,
+which drives the tree. The tree builder (``flow/cts.tcl``) sorts the sinks into
+one tree for the clock gates on ``clk`` (136 in run ``clean-a``) and one for
+the ungated flops, and builds a subtree under each gate. It clusters up to 16
+sinks within 40 um, buffers trunk wires every 50 um with ``BUFx4``, ``BUFx8``
+and ``BUFx12f`` cells and uses no dummy loads. ``flow/clock_leaves.tcl`` then
+moves each leaf buffer that stands more than 10 um from the centre of its
+sinks to that centre, sizes every clock gate to ``ICGx4``, sizes up the drivers
+whose loads see more than 55 ps at SS on placement parasitics, and splits
+nets that are still over it. The 55 ps target keeps the routed tree, about
+1.2 times slower at its worst pin, within the 70 ps limit. ``pclk`` has a small
+tree of its own, built the same way.
+
+Routing layers
+--------------
+
+A leaf net is a clock net that drives a register, SRAM or latch clock pin.
+Every other net of the tree, those that feed only clock gates or buffers
+included, is trunk. Trunk nets are routed on M6 and M7, and leaf nets on M2 to
+M5. A trunk net may use a lower layer, and a leaf net M1, only for pin access,
+which ``flow/check_routing_layers.tcl`` takes as a wire or via within 1.5 um
+of one of the net's pins. No clock or signal wire is above M7. The global router gives
+the clock layers only to nets that drive no register, so the guides of leaf
+nets that it puts on M6 or M7 are moved two layers down (M6 to M4, M7 to M5)
+before detailed routing (``flow/leaf_guides.tcl``).
+
+SRAM clock branches
+-------------------
+
+The SRAM clock pins are taken off the net list before the tree is built, so
+that the builder does not put the macros on a tree of their own, and are hung
+back on the register tree afterwards. Each macro gets a ``BUFx12f`` 2 um from
+its clock pin (the 25 fF pin gave 65 ps of slew behind a ``BUFx4``), fed from
+the clock input net of the nearest clock gate on ``clk``. The intent is to
+clock the macro ahead of the flops of that gate's subtree by about the gate's
+own delay and its subtree, so that the macro inputs get their 50 ps of hold
+without delay buffers (design review R10).
+
+In run ``clean-a`` the branches did not come out early. The builder balances
+its levels with chains of delay buffers, some of them on the nets at the clock
+gates' inputs, so a branch fed from such a net is late: the vector row
+memory ``u_row0`` hangs behind seven of them. The table compares each macro's
+clock with the clock of the flop that launches its worst hold path. It was
+measured with ``report_checks -path_delay min`` at FF into every SRAM input,
+in an STA session of its own on the tree-stage database of run ``clean-a``,
+with the tree stage's wire parasitics. The hold buffers counted are those in
+a chain that drives an SRAM input directly.
+
+====================  ==========================  ==============  ============
+Memories              SRAM clock against the      Worst hold      Hold buffers
+                      launching flop, FF          slack, FF       at inputs
+====================  ==========================  ==============  ============
+Window banks (16)     3.2 to 43.2 ps later        +7.8 ps         0
+Vector rows (2)       14.2 and 43.7 ps later      +3.8 ps         3
+Corner turn (2)       34.5 and 35.6 ps later      +4.6 ps         228
+Source-tile ring (2)  10.6 ps earlier (even),     +14.4 ps        0
+                      4.5 ps later (odd)
+====================  ==========================  ==============  ============
+
+Hold at the SRAM inputs is met with 231 buffers in all, far from the 8,000
+of design review R10, because most SRAM input paths carry logic after their
+flop. The corner-turn memories take their write data straight from the
+slicer's staging row, and they need the buffers. On the routed layout of run
+``clean-a``, seven write-data pins of backward window banks 1 and 5 miss hold
+at FF by up to 6.0 ps (sign-off's figures, estimates like every SRAM path).
+Feeding the branches ahead of the delay buffers is open.
+
+Tree figures of run clean-a
+---------------------------
+
+The insertion delays are the tree stage's, from the ``clk`` port to the clock
+pins on placement parasitics. The mean arrival at the port registers is the
+sign-off command's figure on the routed layout.
+
+==========================================  =====================================
+Figure                                      Run ``clean-a``
+==========================================  =====================================
+Clock buffers                               1,567 (22 for the SRAMs)
+Clock gates on ``clk``                      136
+Leaf buffers moved to their sinks           82 (farthest 53.0 um)
+Long clock nets split                       16
+Worst clock load slew, placement            54.7 ps at SS
+Insertion delay, ``clk``, SS                249.7 to 424.0 ps (skew 174.4 ps)
+Insertion delay, ``clk``, FF                153.4 to 263.7 ps (skew 110.3 ps)
+Insertion delay, ``pclk``, SS               157.0 to 209.3 ps (skew 52.3 ps)
+Mean arrival at port registers, ``clk``     325.7 ps SS, 239.6 ps TT, 197.8 ps FF
+Mean arrival at port registers, ``pclk``    181.4 ps SS, 129.2 ps TT, 103.9 ps FF
+Port register arrival from the mean         up to 80.5 ps at SS (limit 50 ps)
+Hold buffers                                6,498 at the tree stage, 8,577 in all
+Worst SRAM input hold, FF, tree stage       +3.8 ps (``u_row0`` ``addr_in[7]``)
+Clock nets, routed                          470 trunk, 1,342 leaf, by the
+                                            layer check's split
+Clock wire                                  13,371.9 um trunk on M6-M7,
+                                            33,060.8 um leaf on M2-M5
+Nets with wires off their layers            113 trunk, 64 leaf (1,632 shapes)
+Worst clock pin slew, routed                141.3 ps at SS (26 pins over 70 ps)
+==========================================  =====================================
+
+Two limits are not met by this tree. The upper nets of the AXI read slots'
+subtrees drove the builder's dummy loads, and the global router routed them as
+signals on M4 and M5, which gives their loads up to 141.3 ps of slew at SS and
+spreads the port registers' clock arrival past the 50 ps port budget. The flow
+now builds the tree without dummy loads (run ``grt-l3-d`` gives those nets
+M6-M7 at global route), and that tree has not been routed in detail yet. The
+layer check and the guide step count a net that feeds a clock gate as a leaf,
+against the rule above, so the split of the table follows the older rule.
+
 Timing budget
 =============
 
@@ -378,8 +671,8 @@ and hold uncertainty 10 ps.
 
 Every SRAM output is registered in its wrapper before any logic (218 ps
 clock-to-output before derates, about 249 ps with them). Every SRAM input needs
-50 ps of setup and hold, so the SRAM clock pins are hung on the register tree
-early enough that their inputs need few hold buffers.
+50 ps of setup and hold, which the SRAM clock branches of the tree are meant
+to give (see Clock tree).
 
 The ports have the budgets of the requirements: AXI inputs arrive 400 ps and
 AXI outputs leave 450 ps into the 1,000 ps period, APB and ``irq`` 5.0 ns into
@@ -387,6 +680,25 @@ the 10 ns period. Every AXI and APB output is driven from a flop. The R and B
 channel inputs are captured in flops before any logic. ``m_axi_arready``,
 ``m_axi_awready`` and ``m_axi_wready`` drive only the load enables of their
 channel's two-entry output register.
+
+Scan-in checks in the functional mode
+-------------------------------------
+
+The functional constraints hold ``scan_en`` at 0 by case analysis, and the
+sign-off command reads them for the ``func`` mode and holds ``scan_en`` at 0
+in its gate-level runs. With the enable at 0 the scan multiplexer of every
+``SDFH`` selects D, so the path from the previous flop of a chain through SI
+to Q is not sensitized. The kit's ``SDFH`` view carries, beside the SI checks
+conditioned on SE, a setup and a hold check from SI to CLK with no condition,
+and static timing applies a library check whatever the multiplexer selects.
+Every SI pin is therefore timed in the functional mode too. The project
+disables no SI pin and sets no exception on them, so the functional mode's SI
+checks are pessimistic. They equal those of the ``shift`` mode, where the
+path is live, because a hold check does not depend on the clock period and
+both modes share the tree, the corners and the derates. Of the 26 hold misses
+of run ``clean-a`` at FF (worst -12.0 ps), 17 are on SI pins, 7 on SRAM write
+data and 2 on D pins, and the same 26 appear in both modes. The SI misses are
+to be repaired, not waived.
 
 Internal interfaces
 ===================
@@ -516,6 +828,83 @@ Instance                                      Macro
 ============================================  ======================
 
 ``mce_clock_gate`` has the ports ``clk``, ``en``, ``test_en`` and ``gclk``.
+
+Verification
+============
+
+The self-checking testbench (``tb/``) runs the design against values that the
+bit-exact reference model (``model/``) computes from the same inputs. Its
+twelve runs are listed in ``design.json`` and run by ``signoff run --only
+bench``. The workload run estimates and warps together, prints
+``FIGURE block_cycles`` and ``FIGURE warp_block_cycles`` and gives the
+activity for power.
+
+Resets and crossings
+--------------------
+
+Every run checks that no port accepts a transfer in reset: ``pready`` and
+``irq`` stay low from the fourth ``pclk`` edge of ``presetn``, and the AXI
+valid and ready outputs stay low from the fifth ``clk`` edge of ``rst_n``. The
+table gives the run that covers each reset case of the requirements. Run
+names are those of the sign-off command, and every reset named "minimum" lasts
+exactly 64 ns.
+
+=====================================  ============================  ==========================================================
+Case                                   Run                           What the run does
+=====================================  ============================  ==========================================================
+``rst_n`` alone                        ``test=reset_alone``,         ``rst_n`` (150 ns) while an estimation and field 0 run:
+                                       ``test=registers``            ``STATUS.CORE_RESET`` set, command and ``CORE_STATUS``
+                                                                     accesses refused, registers kept, no event from the
+                                                                     stopped field, no frame left pending; with the APB side
+                                                                     out of reset, descriptor writes still work
+``presetn`` alone                      ``test=reset_alone``,         ``presetn`` (200 ns) while both engines run: registers
+                                       ``test=registers``            at reset values, ``irq`` low, both engines finish with
+                                                                     outputs equal to the model's; an access held across
+                                                                     ``presetn`` completes after it
+Each reset in mid-traffic              ``test=reset_alone``,         the cases above, and six resets of minimum length
+                                       ``test=reset_min,seed=3``     (``rst_n``, ``presetn``, both, twice each) at random
+                                                                     times into random commands, strobes and register
+                                                                     accesses with random AXI stalls; afterwards nothing
+                                                                     moves until a command, and a new estimation and field
+                                                                     come out right
+Access in the first cycle after        ``test=reset_alone``,         ``START_EST`` in each of the first ten ``pclk`` cycles
+``rst_n``                              ``test=registers``,           after ``rst_n``: refused with no effect, or accepted
+                                       ``test=reset_cross``          and run exactly once; ``COMMIT_FRAME`` in each of the
+                                                                     first four
+Access in the first cycle after        ``test=reset_alone``,         the first read after ``presetn`` returns the
+``presetn``                            ``test=reset_cross``          identifier; ``COMMIT_FRAME`` in each of the first four
+                                                                     ``pclk`` cycles, refused with no effect or taken
+Access in the first cycle after        ``test=reset_cross``          ``COMMIT_FRAME`` in each of the first four ``pclk``
+both                                                                 cycles
+Resets at minimum length, alone        ``test=reset_min,seed=3``,    ``rst_n`` and ``presetn`` at minimum length across a
+                                       ``test=registers``,           command handshake and in random traffic; ``rst_n``
+                                       ``test=reset_cross``          before each first-cycle command; every reset of the
+                                                                     event sweep
+Resets at minimum length, together     ``test=reset_min,seed=3``,    both at the start, across a command handshake, in random
+                                       ``test=reset_cross``          traffic, across the event handshake
+From a random start state              ``test=reset_cross``,         in ``reset_cross`` the simulator starts every flop and
+                                       ``test=reset_min,seed=3``     memory at a random value (seed 7) and both resets at
+                                                                     minimum length follow, after which the registers
+                                                                     read their reset values, no AXI transfer or event
+                                                                     comes and an estimation comes out right; in
+                                                                     ``reset_min`` random traffic brings the design to a
+                                                                     random state before each of its six resets
+In each cycle of the command           ``test=reset_min,seed=3``,    in ``reset_min`` ``rst_n`` in each ``clk`` cycle of a
+handshake                              ``test=reset_cross``          ``START_EST`` handshake (83) and ``presetn`` in every
+                                                                     second; in ``reset_cross`` both in each ``clk`` cycle
+                                                                     (83)
+In each cycle of the event             ``test=reset_cross``          ``rst_n``, ``presetn`` and both in each of the 106
+handshake                                                            ``clk`` cycles from a field's last write response to
+                                                                     after its field done event: the event comes at most
+                                                                     once, nothing moves after the reset, and the next
+                                                                     field's event comes
+=====================================  ============================  ==========================================================
+
+The sign-off command also repeats every run on the synthesized and the routed
+netlists from three random starts and from all ones. Not covered by any run:
+the other four event handshakes one cycle at a time (they are the same
+generated logic as field done), the synchronized status levels, and a
+``field_start`` edge against the resets.
 
 Known limitations
 =================

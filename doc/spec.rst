@@ -423,9 +423,9 @@ Source-tile ring  2 x ``fakeram_256x64``   lower band, centred at   beside the r
 
 Each macro has its pins on one long edge. Each pair, and each column of a
 window group, is mirrored so that its pins face a channel between the two,
-where the wrapper's registers are placed. The AXI read master stands at the
-south-west next to its pins, the write master at the south-east, the scheduler
-in the middle of the lower band and ``mce_apb`` at the west edge.
+where the wrapper's registers are placed. The units without memories are
+left to the global placer, and their pins draw the AXI masters to the south
+edge and ``mce_apb`` to the west edge.
 
 Channels and keep-outs
 ----------------------

@@ -74,34 +74,96 @@ while {![drives_only_buffers $trunk_net]} {
 $leaf_buffer swapMaster [$db findMaster HB1xp67_ASAP7_75t_L]
 puts "broken: clock buffer $name is HB1xp67_ASAP7_75t_L, driving $flops flops"
 
+# the point of the core farthest from the net's pins, for a wire of length
+proc farthest_point {net length} {
+  global block dbu
+  set core [$block getCoreArea]
+  set step [expr {5 * $dbu}]
+  set farthest -1
+  for {set x [$core xMin]} {$x < [$core xMax] - $length} {incr x $step} {
+    for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set gap [expr {max([$box xMin] - $x - $length, $x - [$box xMax], [$box yMin] - $y, $y - [$box yMax])}]
+        if {$nearest eq "" || $gap < $nearest} {
+          set nearest $gap
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set point [list $x $y]
+      }
+    }
+  }
+  return [list {*}$point [expr {double($farthest) / $dbu}]]
+}
+
+# lower left corner of the net's routed shape on layer that holds the point,
+# as the routing layer check prints it
+proc shape_corner {net layer x y} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer
+          && [$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} {
+        return [list [$shape xMin] [$shape yMin]]
+      }
+    }
+  }
+  error "check_broken_copy: no $layer shape of [$net getName] at ($x $y)"
+}
+
 # routing layers
 # The leaf net gets an M6 wire, a trunk net above it an M3 wire at the point
-# of the core farthest from its pins, and a signal net an M8 wire.
+# of the core farthest from its pins, a net into clock gates alone an M4 wire
+# in the same way, and a signal net an M8 wire.
 lassign [$leaf_buffer getLocation] x y
 add_wire $leaf_net M6 $x $y [expr {5 * $dbu}]
 puts "broken: leaf clock net [$leaf_net getName] has an M6 wire"
 
-set core [$block getCoreArea]
-set step [expr {5 * $dbu}]
-set farthest -1
-for {set x [$core xMin]} {$x < [$core xMax] - 2 * $step} {incr x $step} {
-  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
-    set nearest ""
-    foreach iterm [$trunk_net getITerms] {
-      set box [$iterm getBBox]
-      set gap [expr {max([$box xMin] - $x - 2 * $step, $x - [$box xMax], [$box yMin] - $y, $y - [$box yMax])}]
-      if {$nearest eq "" || $gap < $nearest} {
-        set nearest $gap
-      }
+set length [expr {10 * $dbu}]
+lassign [farthest_point $trunk_net $length] x y distance
+add_wire $trunk_net M3 $x $y $length
+puts [format "broken: trunk clock net %s has an M3 wire %.1f um from its pins" [$trunk_net getName] $distance]
+
+# The net that feeds the most clock gates and nothing else gets an M4 wire
+# far from its pins. It drives no register clock pin, so it is trunk.
+set gate_net NULL
+set most 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set gates 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    if {$nearest > $farthest} {
-      set farthest $nearest
-      set point [list $x $y]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      incr gates
+    } else {
+      incr others
     }
   }
+  if {$others == 0 && $gates > $most} {
+    set most $gates
+    set gate_net $net
+  }
 }
-add_wire $trunk_net M3 {*}$point [expr {2 * $step}]
-puts [format "broken: trunk clock net %s has an M3 wire %.1f um from its pins" [$trunk_net getName] [expr {double($farthest) / $dbu}]]
+if {$gate_net eq "NULL"} {
+  error "check_broken_copy: no routed clock net feeds clock gates only"
+}
+lassign [farthest_point $gate_net $length] x y distance
+add_wire $gate_net M4 $x $y $length
+lassign [shape_corner $gate_net M4 $x $y] corner_x corner_y
+puts [format "broken: gate clock net %s has an M4 wire at (%.3f %.3f), %.1f um from its pins, into %d clock gates" \
+  [$gate_net getName] [expr {double($corner_x) / $dbu}] [expr {double($corner_y) / $dbu}] $distance $most]
 
 set signal_net [[$block findBTerm psel] getNet]
 add_wire $signal_net M8 {*}[$leaf_buffer getLocation] [expr {10 * $dbu}]

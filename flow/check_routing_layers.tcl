@@ -23,8 +23,9 @@ foreach layer [$tech getLayers] {
 
 # clock nets
 # From the clock ports through buffers, inverters and clock gates. A net is
-# a leaf when it reaches a register, clock gate or SRAM clock pin, and part of
-# the trunk when it drives buffers and inverters only.
+# a leaf when it drives at least one register, latch or SRAM clock pin, even
+# if it also feeds clock gates or buffers. Every other net of the tree is
+# trunk, those that feed only clock gates included.
 proc signal_pins {master direction} {
   set count 0
   foreach mterm [$master getMTerms] {
@@ -36,6 +37,8 @@ proc signal_pins {master direction} {
 }
 
 set kind {}
+set gate_inputs {trunk 0 leaf 0}
+set strange {}
 set pending {}
 foreach name {clk pclk} {
   set bterm [$block findBTerm $name]
@@ -51,18 +54,24 @@ while {[llength $pending] > 0} {
     continue
   }
   set leaf 0
+  set gated 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
     set gate [string match ICG* [$master getName]]
     set buffer [expr {[$master getType] eq "CORE" && [signal_pins $master INPUT] == 1 && [signal_pins $master OUTPUT] == 1}]
-    if {!$buffer} {
+    if {$gate && $clock_pin} {
+      set gated 1
+    } elseif {$clock_pin} {
       set leaf 1
+    } elseif {!$buffer} {
+      lappend strange "[$net getName] to [$inst getName]/[[$iterm getMTerm] getName]"
     }
-    if {$gate || $buffer} {
+    if {($gate && $clock_pin) || $buffer} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -70,7 +79,11 @@ while {[llength $pending] > 0} {
       }
     }
   }
-  dict set kind $net [expr {$leaf ? "leaf" : "trunk"}]
+  set type [expr {$leaf ? "leaf" : "trunk"}]
+  dict set kind $net $type
+  if {$gated} {
+    dict incr gate_inputs $type
+  }
 }
 
 proc pin_boxes {net} {
@@ -186,6 +199,8 @@ dict for {net type} $kind {
   }
 }
 puts [format "clock nets: %d trunk, %d leaf" [dict get $nets trunk] [dict get $nets leaf]]
+puts [format "clock gate inputs: %d nets, %d trunk (no register, latch or SRAM clock pin), %d leaf" \
+  [expr {[dict get $gate_inputs trunk] + [dict get $gate_inputs leaf]}] [dict get $gate_inputs trunk] [dict get $gate_inputs leaf]]
 puts [format "trunk: %.1f um on M6-M7, %.1f um of pin access below" \
   [microns [dict get $length trunk]] [microns [dict get $length trunk_access]]]
 puts [format "leaf: %.1f um on M2-M5, %.1f um of pin access on M1" \
@@ -194,6 +209,7 @@ puts [format "pin access: farthest %.3f um beyond a pin, %.3f um allowed" [micro
 foreach item [lrange $wrong 0 4] {
   puts "  $item"
 }
+check {[llength $strange] == 0} "every clock net ends at buffers, inverters, clock gates and register, latch or SRAM clock pins ([llength $strange]: [lrange $strange 0 4])"
 check {[llength $unrouted] == 0} "every clock net is routed ([llength $unrouted]: [lrange $unrouted 0 4])"
 set misplaced {trunk {} leaf {}}
 foreach item $wrong {

@@ -77,6 +77,10 @@ checks-broken: $(FINAL_DB) | libs
 	@$(call require,^FAIL: no signal or clock net has a wire or via above M7,$(CHECK_LOGS)/broken_routing_layers.log)
 	@for net in $$(sed -n 's/^broken: .* net \([^ ]*\) has an .*/\1/p' $(CHECK_LOGS)/broken_copy.log); do \
 		$(call require,\(^\| \)$$net at ,$(CHECK_REPORTS)/broken_routing_layers.txt); done
+	@line=$$(sed -n 's/^broken: gate clock net \([^ ]*\) has an M4 wire at \(([^)]*)\),.*/trunk \1 at \2 on M4-M4,/p' \
+		$(CHECK_LOGS)/broken_copy.log); test -n "$$line" || { echo "no gate clock net was damaged"; exit 1; }; \
+		grep -qF -e "$$line" $(CHECK_REPORTS)/broken_routing_layers.txt || \
+		{ echo "$(CHECK_REPORTS)/broken_routing_layers.txt lacks: $$line"; exit 1; }
 	@$(call expect_failure,flow/check_slvt.tcl,CHECK_DB=$(BROKEN_DB),slvt)
 	@$(call require,^FAIL: SLVT share,$(CHECK_LOGS)/broken_slvt.log)
 	@$(call expect_failure,flow/check_utilization.tcl,CHECK_DB=$(BROKEN_DB) FLOORPLAN_DB=$(BROKEN_DB),utilization)

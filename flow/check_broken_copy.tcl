@@ -223,4 +223,37 @@ set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
 puts "broken: psel is on the north edge"
 
+# hold buffers
+# The first hold buffer by name that drives no buffer or inverter loses its
+# output, so the report has exactly that buffer to classify as unknown.
+set hold_names {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_names [$inst getName]
+  }
+}
+set hold_buffer NULL
+foreach name [lsort $hold_names] {
+  set inst [$block findInst $name]
+  set chain_end 1
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set chain_end 0
+    }
+  }
+  if {$chain_end} {
+    set hold_buffer $inst
+    break
+  }
+}
+if {$hold_buffer eq "NULL"} {
+  error "check_broken_copy: no hold buffer ends a chain"
+}
+foreach iterm [$hold_buffer getITerms] {
+  if {[$iterm isOutputSignal]} {
+    $iterm disconnect
+  }
+}
+puts "broken: hold buffer [$hold_buffer getName] has no output net"
+
 write_db $broken_db

@@ -20,7 +20,7 @@ CLOCK_SLEW_CHECKS := check-clock-slew-func check-clock-slew-shift
 LAYOUT_CHECKS := $(CLOCK_SLEW_CHECKS) check-routing-layers check-slvt check-utilization \
 	check-outline check-floorplan-final
 
-.PHONY: checks checks-broken check-clock-slew $(LAYOUT_CHECKS)
+.PHONY: checks checks-broken check-clock-slew report-hold-buffers $(LAYOUT_CHECKS)
 
 # Every check runs, so that all figures are printed, and any failure fails.
 checks:
@@ -49,6 +49,14 @@ check-outline: $(FINAL_DB)
 check-floorplan-final: $(FINAL_DB) | libs
 	@$(call run_check,flow/check_floorplan.tcl,CHECK_DB=$(FINAL_DB),floorplan_final)
 
+# hold-repair buffers by the class of path they sit on, in a database as it
+# is; HOLD_EXPECT_NONE=1 for a stage before hold repair
+HOLD_DB ?= $(FINAL_DB)
+HOLD_EXPECT_NONE ?= 0
+
+report-hold-buffers:
+	@$(call run_check,flow/report_hold_buffers.tcl,HOLD_DB=$(HOLD_DB) HOLD_EXPECT_NONE=$(HOLD_EXPECT_NONE),hold_buffers_$(basename $(notdir $(HOLD_DB))))
+
 # damaged copy
 # Every check must reject a copy of the final database with a fault meant for
 # it, and the slew check must stop when the parasitics are missing.
@@ -58,7 +66,7 @@ expect_failure = if $(call check_tool,$(1),$(2)) > $(CHECK_LOGS)/broken_$(3).log
 # $(1) pattern, $(2) file
 require = grep -q -e "$(1)" $(2) || { echo "$(2) lacks: $(1)"; exit 1; }
 
-checks-broken: $(FINAL_DB) | libs
+checks-broken: $(FINAL_DB) $(FLOORPLAN_DB) | libs
 	@mkdir -p $(CHECK_LOGS) $(CHECK_REPORTS)
 	@$(call check_tool,flow/check_broken_copy.tcl,CHECK_DB=$(FINAL_DB) BROKEN_DB=$(BROKEN_DB)) \
 		> $(CHECK_LOGS)/broken_copy.log 2>&1 || { tail -20 $(CHECK_LOGS)/broken_copy.log; exit 1; }
@@ -91,5 +99,10 @@ checks-broken: $(FINAL_DB) | libs
 	@$(call expect_failure,flow/check_floorplan.tcl,CHECK_DB=$(BROKEN_DB),floorplan_final)
 	@$(call require,^FAIL: every macro has its planned orientation.*g_bank.2..u_fwd.u_macro R0,$(CHECK_LOGS)/broken_floorplan_final.log)
 	@$(call require,^FAIL: every pin is on its planned edge.*psel,$(CHECK_LOGS)/broken_floorplan_final.log)
+	@$(call expect_failure,flow/report_hold_buffers.tcl,HOLD_DB=$(BROKEN_DB),hold_buffers)
+	@buffer=$$(sed -n 's/^broken: hold buffer \([^ ]*\) .*/\1/p' $(CHECK_LOGS)/broken_copy.log); \
+		$(call require,^  unknown: $$buffer: no output net on $$buffer$$,$(CHECK_LOGS)/broken_hold_buffers.log)
+	@$(call expect_failure,flow/report_hold_buffers.tcl,HOLD_DB=$(FLOORPLAN_DB),no_hold_buffers)
+	@$(call require,^FAIL: no hold buffers,$(CHECK_LOGS)/broken_no_hold_buffers.log)
 	@echo "every layout check rejected the damaged copy:"
 	@grep -h -e '^FAIL' -e '^Error' $(CHECK_LOGS)/broken_*.log

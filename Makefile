@@ -13,8 +13,9 @@ help:
 	@echo "targets: test, signoff, model-check, bench, function-ci, synth, floorplan, place, cts, route, gds, ci-flow, early, picture"
 
 # function checks of every landing: lock, design, bench, coverage and mutants
+FUNCTION_JOBS ?= $(SIGNOFF_JOBS)
 function-ci: libs
-	signoff run signoff/mce.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(SIGNOFF_JOBS)
+	signoff run signoff/mce.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(FUNCTION_JOBS)
 
 # constraints and taps on the database placed by ci-flow
 early: $(FLOW_DIR)/3_2_scan.odb
@@ -26,7 +27,17 @@ picture: $(FLOW_DIR)/3_place.odb
 		$(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	$(PYTHON) flow/picture.py $(FLOW_DIR)/reports/boxes.txt $(FLOW_DIR)/reports/place.png
 
-test: model-check function-ci ci-flow early
+# test of every landing
+# The function checks run beside the flow, and the early sign-off beside the
+# flow's own checks once the design is placed. Every part runs to its end,
+# and any failure fails the target. Flow threads, function jobs and the model
+# add up to the 15 cores of a CI machine.
+TEST_FLOW_CORES ?= 8
+TEST_FUNCTION_JOBS ?= 6
+
+test:
+	@$(MAKE) --no-print-directory -k -j 6 --output-sync=target NUM_CORES=$(TEST_FLOW_CORES) \
+		FUNCTION_JOBS=$(TEST_FUNCTION_JOBS) model-check function-ci ci-flow early
 
 # whole sign-off of the routed block, then the project's own checks; every
 # part runs, and any failure fails the target

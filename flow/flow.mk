@@ -55,13 +55,19 @@ libs:
 	$(PYTHON) flow/grade_libs.py --jobs $(NUM_CORES) \
 		--source $(FLOW_HOME)/platforms/asap7/lib/NLDM --dest $(LIB_COPY)
 
-synth: libs
-	$(ORFS_MAKE) synth
-	$(call run_stage,flow/report_synth.tcl,1_report_synth)
-	@cat $(FLOW_DIR)/reports/synth_count.txt
+define synthesize
+$(ORFS_MAKE) synth
+$(call run_stage,flow/report_synth.tcl,1_report_synth)
+@cat $(FLOW_DIR)/reports/synth_count.txt
+endef
 
-$(NETLIST): $(call digest,synth)
-	$(MAKE) synth
+synth: libs
+	$(synthesize)
+
+# The netlist is made here rather than by a second make of synth, so that a
+# parallel make runs synthesis and the grading of the libraries once.
+$(NETLIST): $(call digest,synth) | libs
+	$(synthesize)
 
 # floorplan, macros, pins, scan cells, taps and grid
 $(FLOW_DIR)/2_floorplan.odb: $(NETLIST) $(call digest,2_floorplan) | libs
@@ -98,7 +104,7 @@ check-floorplan-broken: $(FLOW_DIR)/3_2_scan.odb | libs
 	@echo "check_floorplan rejected the broken copy:"
 	@grep "FAIL" $(FLOW_DIR)/logs/check_floorplan_broken.log
 
-ci-flow: synth $(FLOW_DIR)/reports/ci_checks.txt check-floorplan check-floorplan-broken
+ci-flow: $(NETLIST) $(FLOW_DIR)/reports/ci_checks.txt check-floorplan check-floorplan-broken
 
 # clock tree, routing and fill
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(call digest,4_1_tree) | libs

@@ -140,6 +140,7 @@ foreach class $classes {
 }
 set masters {}
 set mixed {}
+set ports {}
 set unknown {}
 set total 0
 foreach inst [$block getInsts] {
@@ -162,7 +163,7 @@ foreach inst [$block getInsts] {
     if {$kind eq "unknown"} {
       dict set found unknown $pin
     } elseif {$kind eq "port" && ![string match scan_in* $pin]} {
-      dict set found port $pin
+      dict set found port [regsub {\[.*} $pin {}]
     }
   }
   set reached [lsearch -all -inline -regexp [dict keys $found] {^(scan|sram|register)$}]
@@ -175,6 +176,8 @@ foreach inst [$block getInsts] {
       dict incr count $class
       if {$class eq "unknown"} {
         lappend unknown "[$inst getName]: [dict get $found unknown]"
+      } elseif {$class eq "port"} {
+        dict incr ports [dict get $found port]
       }
       break
     }
@@ -189,6 +192,9 @@ foreach class {scan sram port register unknown} {
 }
 puts [format "%-32s %8d" total $total]
 puts "cells: [lsort -stride 2 $masters]"
+if {[dict size $ports] > 0} {
+  puts "input ports: [join [lmap {port buffers} [lsort -stride 2 -index 1 -integer -decreasing $ports] {list $port $buffers}] {, }]"
+}
 dict for {classes_reached buffers} $mixed {
   puts "  $buffers buffers reach $classes_reached ends"
 }

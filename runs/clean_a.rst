@@ -170,3 +170,63 @@ had no overflow. Its detailed
 route was stopped at 90% of its first pass (17,551 violations, a normal
 count, against 1.2 million in run ``eco-l3-b``) to free the memory for the
 detailed route of ``grt-l3-d``. It wrote no database.
+
+Clock nets into clock gates, read again
+---------------------------------------
+
+The routing layer check of this run took every net that reached a clock
+gate for a leaf. A leaf net is one that drives a register, SRAM or latch
+clock pin, so a net into clock gates alone is trunk and keeps to M6-M7 apart
+from pin access. A net that drives such a clock pin stays a leaf when it also
+feeds clock gates or buffers. The corrected ``flow/check_routing_layers.tcl``
+was run on the final database of ``clean-a`` afterwards, outside make:
+
+=============================  ============  ============
+Figure                         as run        leaf rule
+=============================  ============  ============
+Trunk nets                     470           541
+Leaf nets                      1,342         1,271
+Nets into clock gates          not counted   71, all trunk
+Trunk nets off M6-M7           113           174
+Leaf nets off M2-M5            64            53
+Shapes out of place            1,632         2,099
+=============================  ============  ============
+
+61 of the 71 nets into clock gates have wires on M2-M5 away from their pins
+(626 shapes). Eleven of them had been leaf misses for their M6-M7 wires (159
+shapes), which the trunk allows. No net of this layout feeds a clock gate
+and a register clock pin together. ``make checks-broken`` on a copy of this
+database now also adds an M4 wire to ``clknet_leaf_3_clk``, the net into the
+most clock gates (4) and into nothing else, 134 um from its pins. The check
+lists that wire as a trunk shape, while the check as run counted the net as a
+leaf and passed it.
+
+Hold buffers by class
+---------------------
+
+``make report-hold-buffers`` follows the chain of each ``hold*`` buffer
+through buffers and inverters to its ends and back to its source. A chain
+into a scan-in pin is a scan link, one into an SRAM input an SRAM input, one
+from an input port other than ``scan_in`` an input port, and any other a
+register path. A buffer whose ends fall in several classes is counted once,
+in that order (635 at global route, all of them register ends together with
+scan or SRAM ends). On the databases of ``clean-a``:
+
+==============================  ==========  ============  ==========
+Class                           tree stage  global route  final
+==============================  ==========  ============  ==========
+Scan link                       4,145       5,059         5,059
+SRAM input                      458         469           469
+Input port                      1,090       1,859         1,859
+Register                        805         1,190         1,190
+Unknown                         0           0             0
+Total                           6,498       8,577         8,577
+==============================  ==========  ============  ==========
+
+The global-route stage added 2,079 hold buffers, 914 of them on scan links
+and 769 on input ports, where its hold repair takes the AXI inputs 12 ps
+early. Of the input-port buffers at global route, 1,763 start at
+``m_axi_rdata`` and 5 at APB ports (``pwdata``, ``psel``). One buffer in a
+hold chain, ``place14862``, drives nothing from global route on. A class
+names where a chain ends, not the endpoint whose hold it was inserted for,
+and logic beyond the first gate is not followed.

@@ -32,8 +32,8 @@ picture: $(FLOW_DIR)/3_place.odb
 # flow's own checks once the design is placed. Every part runs to its end,
 # and any failure fails the target. Flow threads, function jobs and the model
 # add up to the 15 cores of a CI machine.
-TEST_FLOW_CORES ?= 8
-TEST_FUNCTION_JOBS ?= 6
+TEST_FLOW_CORES ?= 10
+TEST_FUNCTION_JOBS ?= 5
 
 test:
 	@$(MAKE) --no-print-directory -k -j 6 --output-sync=target NUM_CORES=$(TEST_FLOW_CORES) \

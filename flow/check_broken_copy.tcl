@@ -165,6 +165,11 @@ lassign [shape_corner $gate_net M4 $x $y] corner_x corner_y
 puts [format "broken: gate clock net %s has an M4 wire at (%.3f %.3f), %.1f um from its pins, into %d clock gates" \
   [$gate_net getName] [expr {double($corner_x) / $dbu}] [expr {double($corner_y) / $dbu}] $distance $most]
 
+# A logic gate on the leaf net is a clock load of no kind the check knows.
+set stray [odb::dbInst_create $block [$db findMaster NAND2xp5_ASAP7_75t_L] broken_clock_load]
+[$stray findITerm A] connect $leaf_net
+puts "broken: leaf clock net [$leaf_net getName] drives broken_clock_load/A"
+
 set signal_net [[$block findBTerm psel] getNet]
 add_wire $signal_net M8 {*}[$leaf_buffer getLocation] [expr {10 * $dbu}]
 puts "broken: signal net [$signal_net getName] has an M8 wire"

@@ -61,7 +61,8 @@ while {[llength $pending] > 0} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+    # The SRAM abstracts declare their clock pin a signal.
+    set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$master getType] eq "BLOCK"}]
     set gate [string match ICG* [$master getName]]
     set buffer [expr {[$master getType] eq "CORE" && [signal_pins $master INPUT] == 1 && [signal_pins $master OUTPUT] == 1}]
     if {$gate && $clock_pin} {

@@ -83,6 +83,7 @@ checks-broken: $(FINAL_DB) $(FLOORPLAN_DB) | libs
 		CHECK_REPORT=$(CHECK_REPORTS)/broken_routing_layers.txt,routing_layers)
 	@$(call require,^FAIL: clock trunk on M6-M7,$(CHECK_LOGS)/broken_routing_layers.log)
 	@$(call require,^FAIL: no signal or clock net has a wire or via above M7,$(CHECK_LOGS)/broken_routing_layers.log)
+	@$(call require,^FAIL: every clock net ends at .* to broken_clock_load/A,$(CHECK_LOGS)/broken_routing_layers.log)
 	@for net in $$(sed -n 's/^broken: .* net \([^ ]*\) has an .*/\1/p' $(CHECK_LOGS)/broken_copy.log); do \
 		$(call require,\(^\| \)$$net at ,$(CHECK_REPORTS)/broken_routing_layers.txt); done
 	@line=$$(sed -n 's/^broken: gate clock net \([^ ]*\) has an M4 wire at \(([^)]*)\),.*/trunk \1 at \2 on M4-M4,/p' \

@@ -144,6 +144,26 @@ check {![file exists $flow_dir/reports/5_3_congestion.rpt]} "the incremental glo
 
 raise_trunk_guides
 lower_leaf_guides
+
+# Nets that keep their wires lose their guides. With guides, the router
+# routes a net again over its old wires: in run eco-b its track assignment
+# took every net of the block (708,078 wires, against 23,566 in eco-c
+# without them).
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] > 0} {
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    incr unguided
+  }
+}
+puts "eco: guides of $unguided unchanged nets removed"
+
 set_routing_layers -signal M2-M7
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $flow_dir/reports/5_3_eco_drc.rpt

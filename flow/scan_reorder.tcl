@@ -220,3 +220,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$head getName] [$tail getName] $mean]
 }
 close $record
+
+# scan output buffers beside their pins
+# The placer leaves a scan_out buffer anywhere between its chain's tail and
+# the pin. In run close-a, scan_out[29] was driven over about 150 um of wire
+# from a buffer in the east half, 196 ps of slew at global route that the
+# repair there did not mend. Each buffer now stands at its pin, so the long
+# wire is the buffer's input, an inner net that repair can split.
+set core [$block getCoreArea]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver [[port_driver_input "scan_out\[$chain\]"] getInst]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set master [$driver getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2))}]
+  $driver setLocation $x $y
+}

@@ -46,6 +46,16 @@ clean-a       3      detailed route      n/a       n/a       n/a        n/a     
 clean-a       3      sign-off            -4.6      -5.5      -12.0      n/a       0     13,337       ``clean_a.rst``
 grt-l3-d      3      global route        +17.4     0         +0.7       0         n/a   n/a          ``clean_a.rst``
 eco-a         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``clean_a.rst``
+tree-a        3      clock tree          -0.1      -0.1      -1.6       n/a       n/a   n/a          ``tree_balance.rst``
+tree-b        3      clock tree          +1.8      0         -1.8       n/a       n/a   n/a          ``tree_balance.rst``
+tree-c        3      clock tree          +4.3      0         +1.3       n/a       n/a   n/a          ``tree_balance.rst``
+tree-d        3      clock tree          +2.9      0         +0.7       n/a       n/a   n/a          ``tree_balance.rst``
+tree-e        3      clock tree          stopped   stopped   n/a        n/a       n/a   n/a          ``tree_balance.rst``
+tree-f        3      clock tree          +11.5     0         +2.7       n/a       n/a   n/a          ``tree_balance.rst``
+tree-g        3      clock tree          +5.3      0         +1.9       n/a       n/a   n/a          ``tree_balance.rst``
+eco-b         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
+eco-c         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
+close-a       3      clock tree          +3.6      0         +2.8       n/a       n/a   n/a          ``tree_balance.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -79,3 +89,11 @@ next commit (-723,754,392,645.1 for -0.72 ps). ``grt-l3-d`` is the tree and
 global route of the same placement without the tree builder's dummy loads;
 ``eco-a`` was stopped in its detailed route to free memory.
 
+
+Runs ``tree-a`` to ``tree-g`` build the tree stage and its repair on the
+placement of ``clean-a`` from copies of the tree script with one change each
+(``tree_balance.rst``); they were not run through ``make``. Run ``close-a``
+is ``make`` from commit ``657f57b`` on, in a build cache that held
+``clean-a``'s results up to placement, so it starts at the tree stage.
+``eco-b`` and ``eco-c`` ran the repair stage on the routed database of
+``clean-a`` and were stopped in the first pass of their detailed route.

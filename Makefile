@@ -6,11 +6,12 @@ include tb/tb.mk
 include flow/flow.mk
 include gatesim/gatesim.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 8
 
 help:
-	@echo "targets: test, signoff, model-check, bench, function-ci, synth, floorplan, place, cts, route, gds, ci-flow, early, picture"
+	@echo "targets: test, signoff, model-check, bench, function-ci, synth, floorplan, place, cts, route, gds, ci-flow, early, picture, handoff"
 
 # function checks of every landing: lock, design, bench, coverage and mutants
 function-ci: libs

@@ -257,7 +257,9 @@ def write_copy(job):
         os.close(handle)
         try:
             if target.endswith(".gz"):
-                with gzip.GzipFile(temporary, "wb", compresslevel=1, mtime=0) as stream:
+                # the header names the copy, not the temporary file, so that every run gives the same bytes
+                with open(temporary, "wb") as raw, \
+                        gzip.GzipFile(os.path.basename(target), "wb", 1, raw, mtime=0) as stream:
                     stream.write(text.encode("ascii"))
             else:
                 with open(temporary, "w", encoding="ascii") as stream:

@@ -157,4 +157,5 @@ handoff-broken: $(HANDOFF_DIR)/mce.lef $(HANDOFF_DIR)/mce_func.sdc $(HANDOFF_DIR
 	@echo "every hand-off check rejected its damaged copy:"
 	@grep -h -e '^FAIL' -e 'differs:' $(HANDOFF_LOGS)/lef_broken.log $(HANDOFF_LOGS)/sdc_check_broken.log
 
+.PRECIOUS: $(HANDOFF_DIR)/port_slew_%.tsv $(MODEL_CHECK_DIR)/flat_%.tsv
 .PHONY: handoff model-check-handoff model-check-handoff-broken handoff-broken

@@ -59,9 +59,9 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# Nothing may be reported before the model is written: after a
-# report_checks in the same session, every clock-to-output arc came out
-# about 8 ps long.
+# Nothing may be reported before the model is written: after
+# report_clock_latency and report_checks in the same session, every
+# clock-to-output arc came out about 8 ps long.
 write_timing_model -library_name mce_$corner -cell_name mce $handoff_dir/mce_$corner.lib
 puts "handoff_model: mce_$corner.lib written"
 report_clock_latency

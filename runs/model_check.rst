@@ -1,0 +1,147 @@
+Hand-off views and their model check
+====================================
+
+Run ``handoff-clean-a`` is ``make handoff`` with the scripts of commit
+``44f22fb`` on the routed and filled layout of run ``clean-a`` (its
+``6_final.odb`` and ``6_final.gds``, made from commit ``a628ead``), followed
+by ``make model-check-handoff`` at SS and at FF, ``make
+model-check-handoff-broken`` and ``make handoff-broken``. The layout was not
+rebuilt: the tree stage's script has changed since ``clean-a``, so make was
+told to take the two files as they are (``-o``). Every tool session ran at 4
+threads. ``make -j2 handoff`` took 10 minutes from an empty
+``build/handoff``. Note that ``clean-a`` is not signed off, so the views carry
+its open misses (setup -4.6 ps at SS and hold -12.0 ps at FF inside the block,
+and the slew of ``scan_out[29]``).
+
+Views
+-----
+
+The abstract check passed every item on the rewritten LEF::
+
+    pass: every one of the 834 ports has a pin
+    pass: every pin has the layout's direction, use, layer and shape
+    pass: every signal pin is on the die edge
+      65 signal pin shapes on the north edge, M5
+      679 signal pin shapes on the south edge, M5
+      88 signal pin shapes on the west edge, M4
+    pass: VDD is a power pin on M9 only
+    pass: obstruction covers the die on M1
+    pass: no obstruction on M9 over the supply pins
+
+``write_abstract_lef -bloat_occupied_layers`` covers only the bounding box
+of the shapes, which ends at x = 245.43 um on a die of 248.67 um, and it adds
+the implant layers. ``flow/handoff_lef.py`` replaces its obstructions with
+the whole die on M1 to M8.
+
+Both written constraint files read in a plain OpenSTA session from the
+hand-off netlist and parasitics without a warning, and gave the same clocks,
+set-up warnings and port slack at SS and FF as the project's constraints read
+in OpenROAD (841 items in func, 19,410 in shift, none different). The
+parasitics that OpenROAD extracted equal the sign-off's ``SS.spef`` of run
+``clean-a`` apart from the date line, and the GDS is the flow's file.
+
+The grade script failed its first repeat: 24 of the 34 copies, every
+compressed one, differed in their bytes, while their decompressed content was
+the same. The gzip header held the name of the script's temporary file
+(``.grade.0fsllvyx`` and ``.grade.pwekof0j`` for the same library). With the
+copy's own name there, two runs gave the same 34 files, with the content of
+the build's copies.
+
+Model check
+-----------
+
+The SS model and its early copy are read as the maximum and minimum library
+of the block's one instance in a top netlist, with the LEF, in OpenROAD. Each
+port has a zero delay against its clock, no uncertainty, the constraints'
+driving cell at the inputs and 4 fF at the outputs. The flat reference is the
+routed block in OpenSTA with the extracted parasitics and the func
+constraints, derates included. A group fails beyond 5 ps unless it is listed
+with a reason; none needed one.
+
+=========  =====================  =====  =========  ==========  ==========  =====================  =======
+Group      Figure                 Ports  Flat (ps)  Model (ps)  Difference  Largest at one port    Verdict
+=========  =====================  =====  =========  ==========  ==========  =====================  =======
+AXI read   setup                  262    68.7       68.0        -0.7        +3.8 m_axi_rdata[48]   within
+AXI read   hold                   262    236.9      236.6       -0.3        -6.0 m_axi_rdata[235]  within
+AXI read   clock-to-output        47     608.1      606.7       -1.4        -1.4 m_axi_rready      within
+AXI read   early clock-to-output  47     395.5      396.0       +0.4        +0.6 m_axi_arid[1]     within
+AXI write  setup                  6      216.1      215.4       -0.7        -0.7 m_axi_wready      within
+AXI write  hold                   6      206.3      206.8       +0.6        +0.6 m_axi_bid         within
+AXI write  clock-to-output        338    625.9      626.7       +0.8        -2.8 m_axi_awaddr[25]  within
+AXI write  early clock-to-output  338    387.3      388.0       +0.7        -1.7 m_axi_awaddr[25]  within
+APB        setup                  49     591.5      587.9       -3.5        -3.9 pwdata[2]         within
+APB        hold                   49     126.6      127.1       +0.5        -2.5 pwdata[5]         within
+APB        clock-to-output        34     411.3      412.1       +0.9        +0.9 prdata[10]        within
+APB        early clock-to-output  34     286.8      290.1       +3.3        +3.5 prdata[4]         within
+irq        clock-to-output        1      392.8      393.4       +0.7        +0.7 irq               within
+irq        early clock-to-output  1      338.3      341.5       +3.3        +3.3 irq               within
+scan       setup                  32     66.3       64.2        -2.1        -2.1 scan_in[31]       within
+scan       hold                   32     285.4      286.0       +0.7        -2.2 scan_in[25]       within
+scan       clock-to-output        32     621.8      619.1       -2.8        -8.2 scan_out[29]      within
+scan       early clock-to-output  32     345.3      346.6       +1.3        -6.4 scan_out[29]      within
+=========  =====================  =====  =========  ==========  ==========  =====================  =======
+
+The FF views compared the same way within 3.9 ps in every group (setup of
+AXI read 7.9 ps flat against 7.4 ps, hold 155.9 against 156.5 ps).
+
+Single ports differ by more than 5 ps where a long net joins the pin inside
+the block. The model lumps that net's capacitance at the pin (19.3 fF and
+about 3.5 kohm of wire for ``scan_out[29]``), so the top puts its own load at the driver and
+its driver into a plain capacitance. ``scan_out[29]`` reads 8.2 ps shorter
+in the model at SS (9.1 ps at FF), ``scan_out[24]`` 7.3 ps, and the hold
+times of ``m_axi_rdata[235]``, ``[48]`` and ``[95]`` 5.1 to 6.0 ps smaller.
+The first two and the hold times are optimistic for the top.
+
+With ``m_axi_rvalid`` left out of a copy of both models, the top read the
+block without that pin (OpenROAD warns, ORD-2002 and STA-0201), and the
+comparison failed as it must::
+
+    FAIL: AXI read: m_axi_rvalid has no setup time in the model
+    FAIL: AXI read: m_axi_rvalid has no hold time in the model
+
+The damaged copies of the abstract (``psel`` deleted, M3 obstruction cut),
+of the func constraints (a ``source`` line, one input delay moved by 100 ps)
+and of the grade checksums were each rejected.
+
+Earlier models
+--------------
+
+Three faults of the first models put groups beyond 5 ps. After
+``report_clock_latency`` and ``report_checks`` in the model session, every
+clock-to-output arc came out about 8 ps long (607.9 against 600.1 ps at the
+first load of ``m_axi_awaddr[26]``), so the session now reports only after
+writing. One input slew of 17 ps for every port gave ``pclk`` a faster first
+buffer than its driver's 36 to 42 ps allow, and the APB hold times came out
+too small; each input now takes the slew that the constraints' driver gives
+it. The writer keeps one clock-to-output per arc, the late arrival, so the
+top saw outputs 48 to 64 ps later than the flat early arrival; the early
+copies carry it.
+
+=========  =====================  ===========  ==========  ==================================
+Group      Figure                 Before (ps)  After (ps)  Cause
+=========  =====================  ===========  ==========  ==================================
+AXI read   clock-to-output        +6.0         -1.4        reports ahead of the writer
+AXI write  clock-to-output        +8.5         +0.8        reports ahead of the writer
+APB        clock-to-output        +8.4         +0.9        reports ahead of the writer
+irq        clock-to-output        +8.3         +0.7        reports ahead of the writer
+scan       clock-to-output        +5.8         -2.8        reports ahead of the writer
+APB        hold                   -6.8         +0.5        one input slew for every port
+AXI read   early clock-to-output  +63.1        +0.4        late arrival only
+AXI write  early clock-to-output  +63.7        +0.7        late arrival only
+APB        early clock-to-output  +48.3        +3.3        late arrival only
+irq        early clock-to-output  +49.8        +3.3        late arrival only
+scan       early clock-to-output  +52.9        +1.3        late arrival only
+=========  =====================  ===========  ==========  ==================================
+
+The APB and irq clock-to-output figures before were taken with the slews per
+port, the early figures with the writer's clock-to-output fixed.
+
+Not checked
+-----------
+
+No router has connected to the abstract's pins, which lie under the
+obstructions on M4 and M5. The constraint files were read where
+``/opt/signoff`` exists; the check holds them to naming no script or
+installed path. The ports ``clk``, ``pclk``, ``rst_n``, ``presetn``,
+``field_start`` and ``scan_en`` are outside the compared groups. There is no
+model of the shift mode and none at TT.

@@ -100,17 +100,25 @@ share most of their clock path. On the same database that left 141 scan-in
 pins short of hold before repair (worst -42.4 ps), for 28% more scan wire
 by cell distance (81.1 to 104.2 mm).
 
-Hold buffers at the tree stage, by where each chain ends:
+Hold buffers at the tree stage by class (``make report-hold-buffers``, which
+follows each chain of hold buffers to its ends and back to its source):
 
-=================================== ========= =========
-Class                               clean-a   close-a
-=================================== ========= =========
-scan-in pins                        4,142     265
-SRAM inputs                         127       84
-from input ports                    721       377
-register to register (D and logic)  1,508     994
+=================================== ========= ========= ==========================================
+Class                               clean-a   close-a   Cause
+=================================== ========= ========= ==========================================
+scan links (to a scan-in pin)       4,145     284       unshared clock paths between neighbours
+SRAM inputs                         458       286       the view's 50 ps hold at every corner
+input ports                         1,090     585       port registers later than the mean
+                                                        arrival that the input budget counts from
+                                                        (545 of them on ``m_axi_rdata``)
+register to register                805       565       skew and short paths
 All                                 6,498     1,720
-=================================== ========= =========
+=================================== ========= ========= ==========================================
+
+The tree-stage counts of ``tree-a`` to ``tree-g`` above were read from the
+repair log. The scan-link figures of ``tree-d`` and ``tree-f`` (4,187 and
+6,163) come from a scratch count that classed a chain by its last load, not
+from the flow's report.
 
 The SRAM branches of ``close-a`` arrive from 336.0 to 428.6 ps, against
 395.9 to 456.7 ps at the registers.

@@ -21,15 +21,15 @@ set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, one extraction read at both corners
-proc extract_routed {name} {
-  global flow_dir platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/$name.spef
-  }
+# parasitics of the routed wires, extracted in a session of their own
+# (flow/extract.tcl)
+# The extractor re-encodes the wires that it reads: on the routed database of
+# run clean-a it changed the shapes of 5,135 of the first 20,000 nets, as
+# read back through the wire iterator. Runs eco-b and eco-c extracted in this
+# session before routing, and the router found 1.29 million violations in
+# one batch of its first pass.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_2_route.spef
 }
 
 proc report_misses {label} {
@@ -62,7 +62,6 @@ proc cell_nets {inst} {
   return $nets
 }
 
-extract_routed 5_2_route
 report_misses "before repair"
 
 set before [dict create]
@@ -177,7 +176,12 @@ check {$violations == 0} "the router ends with no violations ($violations)"
 check {![catch {check_placement -verbose}]} "placement is legal after the repair"
 write_stage 5_3_eco
 
-extract_routed 5_3_eco
+# The database is written, so the extractor may rewrite the wires now.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_misses "after repair"
 if {$failures > 0} {
   exit 1

@@ -23,7 +23,7 @@ NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 STAGE_ENV = LANES=$(LANES) FLOW_DIR=$(FLOW_DIR) LIB_COPY=$(LIB_COPY) NETLIST=$(NETLIST) \
 	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) FINAL_FROM=$(FINAL_FROM)
 run_stage = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
-	$(STAGE_ENV) $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit $(1) \
+	$(STAGE_ENV) $(3) $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit $(1) \
 	> $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 
 COMMON_TCL := flow/common.tcl constraints/mce_func.sdc constraints/mce_shift.sdc
@@ -39,6 +39,7 @@ INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/clock_leaves.tcl flow/scan_re
 INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
+INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/leaf_guides.tcl
 INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
 INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
@@ -120,7 +121,10 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | li
 	$(call run_stage,flow/route_detail.tcl,5_2_route)
 
 # repair on the routed wires, then fill
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(call digest,5_3_eco) | libs
+$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(call digest,5_2_extract) | libs
+	$(call run_stage,flow/extract.tcl,5_2_extract,EXTRACT_DB=$(FLOW_DIR)/5_2_route.odb EXTRACT_SPEF=$@)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(call digest,5_3_eco) | libs
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 
 FINAL_FROM ?= 5_3_eco

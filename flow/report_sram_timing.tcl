@@ -1,17 +1,22 @@
 source [file dirname [info script]]/common.tcl
 
-# Setup at SS and hold at FF on every SRAM's inputs and on the registers that
-# its read data reaches, with the macro's clock arrival against the mean of
-# the clk registers: the early SRAM clock that buys input hold costs input
-# setup and gives read data more time.
+# Setup at SS and hold at FF on every SRAM's inputs, setup on the paths from
+# its read data, and the macro's clock arrival against the mean of the clk
+# registers: an early SRAM clock buys input hold, costs input setup and gives
+# the read data more time.
 load_stage $::env(SRAM_DB)
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
+# placement, global_route, or the name of a SPEF of the routed wires
 if {$::env(SRAM_PARASITICS) eq "global_route"} {
   estimate_parasitics -global_routing
-} else {
+} elseif {$::env(SRAM_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SRAM_PARASITICS)
+  }
 }
 
 proc worst_slack {delay corner options} {

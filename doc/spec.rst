@@ -554,17 +554,34 @@ Structure
 ---------
 
 ``clk`` enters on the south edge and drives a ``BUFx16f`` beside the port,
-which drives the tree. The tree builder (``flow/cts.tcl``) sorts the sinks into
-one tree for the clock gates on ``clk`` (136 in run ``clean-a``) and one for
-the ungated flops, and builds a subtree under each gate. It clusters up to 16
-sinks within 40 um, buffers trunk wires every 50 um with ``BUFx4``, ``BUFx8``
-and ``BUFx12f`` cells and uses no dummy loads. ``flow/clock_leaves.tcl`` then
-moves each leaf buffer that stands more than 10 um from the centre of its
-sinks to that centre, sizes every clock gate to ``ICGx4``, sizes up the drivers
-whose loads see more than 55 ps at SS on placement parasitics, and splits
-nets that are still over it. The 55 ps target keeps the routed tree, about
-1.2 times slower at its worst pin, within the 70 ps limit. ``pclk`` has a small
-tree of its own, built the same way.
+which drives the tree. The clock gates are sized to ``ICGx4`` before the tree
+is built. The tree builder (``flow/cts.tcl``) sorts the sinks into one tree
+for the 136 clock gates on ``clk`` and one for the ungated flops, and builds a
+subtree under each gate. It clusters up to 16 flops within 40 um and at most
+two gates within 20 um, buffers trunk wires every 50 um with ``BUFx4``,
+``BUFx8`` and ``BUFx12f`` cells and uses no dummy loads. ``flow/clock_leaves.tcl``
+then moves each leaf buffer that stands more than 10 um from the centre of its
+sinks to that centre, sizes up the drivers whose loads see more than 55 ps at
+SS on placement parasitics, and splits nets that are still over it. The 55 ps
+target keeps the routed tree, about 1.2 times slower at its worst pin, within
+the 70 ps limit.
+
+These steps change arrivals after the builder has balanced the tree, so the
+tree is balanced once more as its last step. The registers of each clock net
+form a group, and the target is the 95th percentile of the groups' mean
+arrivals at SS. Each cell of the tree gets ``BUFx2`` delay cells on its clock
+input for the least delay that every group below it lacks, at 20 ps a cell,
+and registers that share a net with cells of the tree get a chain of their
+own. Four rounds are timed anew. The SRAM clock buffers keep their nets.
+``pclk`` has a small tree of its own, built the same way without the last
+balance.
+
+The scan chains are ordered along the tree: the flops of one clock net stay
+together, by falling clock arrival, and the nets follow each other in
+depth-first order of the tree, so that each shift step runs between flops that
+share most of their clock path. Each chain starts and ends at a flop clocked
+within 10 ps of the mean arrival, the one nearest its port, and the output
+buffer of every chain stands beside its ``scan_out`` pin.
 
 Routing layers
 --------------
@@ -574,10 +591,12 @@ Every other net of the tree, those that feed only clock gates or buffers
 included, is trunk. Trunk nets are routed on M6 and M7, and leaf nets on M2 to
 M5. A trunk net may use a lower layer, and a leaf net M1, only for pin access,
 which ``flow/check_routing_layers.tcl`` takes as a wire or via within 1.5 um
-of one of the net's pins. No clock or signal wire is above M7. The global router gives
-the clock layers only to nets that drive no register, so the guides of leaf
-nets that it puts on M6 or M7 are moved two layers down (M6 to M4, M7 to M5)
-before detailed routing (``flow/leaf_guides.tcl``).
+of one of the net's pins. No clock or signal wire is above M7. The global router does not keep
+to these layers, so the guides are corrected before detailed routing
+(``flow/leaf_guides.tcl``): guides of leaf nets on M6 or M7 are moved two
+layers down (M6 to M4, M7 to M5), and guides of trunk nets on M2 to M5 that
+join no pin are moved up to the trunk layer of their direction, with stacked
+guides where they met a guide that stays.
 
 SRAM clock branches
 -------------------

@@ -200,13 +200,42 @@ proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}
 # is made in the database: insert_buffer refuses once parasitics are
 # estimated (EST-0104). That half is then clocked one buffer later, which the
 # timing repair after the tree allows for. The caller legalizes.
-proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix split}} {
+# A leaf net whose loads span more than span_um is split too: leaves are
+# routed on M2-M5, and in run close-a a leaf of 11 flops over 119 um met the
+# target on placement parasitics and gave 118.5 ps at TT once routed.
+proc load_span {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      lassign [[$pin getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+proc drives_registers {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [tree_cell_output [$pin getInst]] eq "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix split} {span_um 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   uplevel #0 $refresh
   set split 0
   foreach net [clock_nets] {
-    if {[clock_load_slew $net] <= $target} {
+    set wide [expr {$span_um > 0 && [drives_registers $net] && [load_span $net] > $span_um}]
+    if {[clock_load_slew $net] <= $target && !$wide} {
       continue
     }
     set driver_pin NULL

@@ -154,7 +154,7 @@ set_propagated_clock [all_clocks]
 # tree, about 1.2 times slower at its worst pin (run signoff-drt), keeps the
 # 70 ps limit at SS.
 size_clock_drivers 55.0 3
-if {[split_clock_nets 55.0] > 0} {
+if {[split_clock_nets 55.0 {estimate_parasitics -placement} split 60.0] > 0} {
   size_clock_drivers 55.0 2
 }
 

@@ -56,6 +56,10 @@ tree-g        3      clock tree          +5.3      0         +1.9       n/a     
 eco-b         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
 eco-c         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
 close-a       3      clock tree          +3.6      0         +2.8       n/a       n/a   n/a          ``tree_balance.rst``
+close-a       3      global route        +9.6      0         +5.0       0         n/a   n/a          ``close_a.rst``
+close-a       3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``close_a.rst``
+close-a       3      sign-off            +1.1      0         +0.4       n/a       0     12,798       ``close_a.rst``
+eco-d         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the

@@ -100,12 +100,15 @@ global_connect
 set touched [dict create]
 set new_cells 0
 set changed_cells 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr new_cells
+    lappend changed_boxes [box_list [$inst getBBox]]
   } elseif {[lindex [dict get $before $name] 0] ne [cell_state $inst]} {
     incr changed_cells
+    lappend changed_boxes [box_list [$inst getBBox]]
   } elseif {[lindex [dict get $before $name] 1] eq [cell_nets $inst]} {
     dict unset before $name
     continue
@@ -127,6 +130,48 @@ dict for {name state} $before {
   }
 }
 puts "eco: $new_cells cells added, $changed_cells resized or moved, $removed_cells removed"
+
+# The nets of the neighbours are routed again too. A new or moved cell
+# changes the pin access of the cells beside it, and in run eco-e the router
+# stopped with DRT-1231 (a pin without access point) on a net that the
+# repair had not touched.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(2.0 * $dbu)}]
+set bin [expr {round(10.0 * $dbu)}]
+# cells are binned by their lower left corner, so the search reaches one
+# cell width further left and down
+set search [expr {$reach + round(5.0 * $dbu)}]
+set bins {}
+foreach box $changed_boxes {
+  lassign $box xmin ymin xmax ymax
+  for {set bx [expr {($xmin - $search) / $bin}]} {$bx <= ($xmax + $reach) / $bin} {incr bx} {
+    for {set by [expr {($ymin - $search) / $bin}]} {$by <= ($ymax + $reach) / $bin} {incr by} {
+      dict lappend bins "$bx $by" $box
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [box_list [$inst getBBox]]
+  lassign $box xmin ymin
+  set key "[expr {$xmin / $bin}] [expr {$ymin / $bin}]"
+  if {![dict exists $bins $key]} {
+    continue
+  }
+  foreach changed [dict get $bins $key] {
+    if {[boxes_touch $box $changed $reach]} {
+      foreach net [cell_nets $inst] {
+        dict set touched $net 1
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+puts "eco: nets of $neighbours cells beside the changed ones routed again"
 
 set rerouted 0
 dict for {name flag} $touched {

@@ -151,3 +151,30 @@ with ``[ERROR DRT-1231] Pin u_wrp.u_seq.g_layout[5].entry[3]$_DFF_P_/SE does
 not have access point``, on a net that the repair had not touched. The new
 and moved cells change the pin access of their neighbours, whose nets kept
 their wires and lost their guides.
+
+SRAM clocks: setup against hold
+-------------------------------
+
+``flow/report_sram_timing.tcl`` on the detailed route of ``close-a`` with the
+project's own extraction (``flow/extract.tcl``), worst slack of each group of
+macros; the registers' mean clock arrival is 380.4 ps at SS. The SRAM views
+are typical only, so these are estimates.
+
+========================  ===============  ==============  ==============  ===============
+Memories                  Clock ahead of   Input setup,    Input hold,     Read data
+                          the mean, SS     SS              FF              setup, SS
+========================  ===============  ==============  ==============  ===============
+Window banks, forward     18.0-64.1 ps     +3.9 ps         +17.8 ps        +690.3 ps
+Window banks, backward    33.0-49.7 ps     +25.1 ps        +29.1 ps        +658.9 ps
+Vector rows               -14.6, 35.6 ps   +357.1 ps       +5.9 ps         +647.1 ps
+Corner turn               47.9, 48.9 ps    +499.3 ps       +2.9 ps         +707.6 ps
+Source-tile ring          70.1, 71.5 ps    +196.7 ps       +22.7 ps        +718.2 ps
+========================  ===============  ==============  ==============  ===============
+
+The early clocks of the forward window banks (up to 64 ps) leave their write
+data with less setup slack (+3.9 ps at bank 7) than hold slack (+22.9 ps or
+more at every forward bank but bank 1), so the trade there leans toward hold
+by about 10 ps; taking the branches of forward banks 3, 5, 6 and 7 (setup
+under 15 ps) from a later net would move that slack to setup. The corner-turn and vector-row memories need their early clock
+for hold (+2.9 and +5.9 ps) and have setup to spare. Read data has over
+640 ps of slack everywhere. Not changed in this run.

@@ -178,3 +178,7 @@ by about 10 ps; taking the branches of forward banks 3, 5, 6 and 7 (setup
 under 15 ps) from a later net would move that slack to setup. The corner-turn and vector-row memories need their early clock
 for hold (+2.9 and +5.9 ps) and have setup to spare. Read data has over
 640 ps of slack everywhere. Not changed in this run.
+
+With the pending list updated, ``signoff run --only clocks,slack,electrical``
+on the same build reads slack PASS, clocks OPEN and electrical OPEN: no miss
+outside the list.

@@ -610,74 +610,64 @@ clock the macro ahead of the flops of that gate's subtree by about the gate's
 own delay and its subtree, so that the macro inputs get their 50 ps of hold
 without delay buffers (design review R10).
 
-In run ``clean-a`` the branches did not come out early. The builder balances
-its levels with chains of delay buffers, some of them on the nets at the clock
-gates' inputs, so a branch fed from such a net is late: the vector row
-memory ``u_row0`` hangs behind seven of them. The table compares each macro's
-clock with the clock of the flop that launches its worst hold path. It was
-measured with ``report_checks -path_delay min`` at FF into every SRAM input,
-in an STA session of its own on the tree-stage database of run ``clean-a``,
-with the tree stage's wire parasitics. The hold buffers counted are those in
-a chain that drives an SRAM input directly.
+The last balance of the tree puts its delay cells on the clock inputs of the
+gates and buffers, while each SRAM branch stays on the net that it was fed
+from, so the branches come out early. The table gives, for each group of
+macros, how far the macro clocks arrive ahead of the registers' mean (380.4 ps
+at SS) and the worst slack on both sides, on the detailed route of run
+``close-a`` with the project's extraction (``flow/report_sram_timing.tcl``).
 
-====================  ==========================  ==============  ============
-Memories              SRAM clock against the      Worst hold      Hold buffers
-                      launching flop, FF          slack, FF       at inputs
-====================  ==========================  ==============  ============
-Window banks (16)     3.2 to 43.2 ps later        +7.8 ps         0
-Vector rows (2)       14.2 and 43.7 ps later      +3.8 ps         3
-Corner turn (2)       34.5 and 35.6 ps later      +4.6 ps         228
-Source-tile ring (2)  10.6 ps earlier (even),     +14.4 ps        0
-                      4.5 ps later (odd)
-====================  ==========================  ==============  ============
+========================  ===============  ==============  ==============
+Memories                  Clock ahead of   Input setup,    Input hold,
+                          the mean, SS     SS              FF
+========================  ===============  ==============  ==============
+Window banks, forward     18.0 to 64.1 ps  +3.9 ps         +17.8 ps
+Window banks, backward    33.0 to 49.7 ps  +25.1 ps        +29.1 ps
+Vector rows               -14.6, 35.6 ps   +357.1 ps       +5.9 ps
+Corner turn               47.9, 48.9 ps    +499.3 ps       +2.9 ps
+Source-tile ring          70.1, 71.5 ps    +196.7 ps       +22.7 ps
+========================  ===============  ==============  ==============
 
-Hold at the SRAM inputs is met with 231 buffers in all, far from the 8,000
-of design review R10, because most SRAM input paths carry logic after their
-flop. The corner-turn memories take their write data straight from the
-slicer's staging row, and they need the buffers. On the routed layout of run
-``clean-a``, seven write-data pins of backward window banks 1 and 5 miss hold
-at FF by up to 6.0 ps (sign-off's figures, estimates like every SRAM path).
-Feeding the branches ahead of the delay buffers is open.
+286 hold buffers sit at SRAM inputs after the tree stage (run ``close-a``),
+most of them on the corner-turn memories, whose write data come straight from
+the slicer's staging row. The forward window banks hold about 10 ps more hold
+slack than setup slack, so a later branch there would even the two sides.
 
-Tree figures of run clean-a
+Tree figures of run close-a
 ---------------------------
 
-The insertion delays are the tree stage's, from the ``clk`` port to the clock
-pins on placement parasitics. The mean arrival at the port registers is the
-sign-off command's figure on the routed layout.
+The arrivals are the tree stage's, from the ``clk`` port to the clock pins on
+placement parasitics at SS (``make report-tree``); the rest are from the
+routed layout.
 
 ==========================================  =====================================
-Figure                                      Run ``clean-a``
+Figure                                      Run ``close-a``
 ==========================================  =====================================
-Clock buffers                               1,567 (22 for the SRAMs)
+Clock buffers                               2,197 at the tree stage, 591 of them
+                                            delay cells of the last balance
 Clock gates on ``clk``                      136
-Leaf buffers moved to their sinks           82 (farthest 53.0 um)
-Long clock nets split                       16
-Worst clock load slew, placement            54.7 ps at SS
-Insertion delay, ``clk``, SS                249.7 to 424.0 ps (skew 174.4 ps)
-Insertion delay, ``clk``, FF                153.4 to 263.7 ps (skew 110.3 ps)
-Insertion delay, ``pclk``, SS               157.0 to 209.3 ps (skew 52.3 ps)
-Mean arrival at port registers, ``clk``     325.7 ps SS, 239.6 ps TT, 197.8 ps FF
-Mean arrival at port registers, ``pclk``    181.4 ps SS, 129.2 ps TT, 103.9 ps FF
-Port register arrival from the mean         up to 80.5 ps at SS (limit 50 ps)
-Hold buffers                                6,498 at the tree stage, 8,577 in all
-Worst SRAM input hold, FF, tree stage       +3.8 ps (``u_row0`` ``addr_in[7]``)
-Clock nets, routed                          470 trunk, 1,342 leaf, by the
-                                            layer check's split
-Clock wire                                  13,371.9 um trunk on M6-M7,
-                                            33,060.8 um leaf on M2-M5
-Nets with wires off their layers            113 trunk, 64 leaf (1,632 shapes)
-Worst clock pin slew, routed                141.3 ps at SS (26 pins over 70 ps)
+Arrival at the clk registers, SS            395.9 to 456.7 ps (60.8 ps spread;
+                                            154.6 ps before the balance)
+Arrival at the SRAM clock pins, SS          336.0 to 428.6 ps
+Arrival at the ``pclk`` registers, SS       185.7 to 208.0 ps
+Port registers' arrival from the mean       within 50 ps at every corner
+                                            (sign-off)
+Hold buffers                                1,720 at the tree stage, 2,179 in all
+Clock nets, routed                          1,176 trunk (111 into clock gates),
+                                            1,271 leaf
+Clock wire                                  14,632.8 um trunk on M6-M7,
+                                            30,161.2 um leaf on M2-M5
+Shapes off their layers                     1,253 on 125 trunk and 49 leaf nets
+Worst clock pin slew, routed                123.6 ps at SS, 118.5 ps at TT
+                                            (4 pins of one leaf net)
 ==========================================  =====================================
 
-Two limits are not met by this tree. The upper nets of the AXI read slots'
-subtrees drove the builder's dummy loads, and the global router routed them as
-signals on M4 and M5, which gives their loads up to 141.3 ps of slew at SS and
-spreads the port registers' clock arrival past the 50 ps port budget. The flow
-now builds the tree without dummy loads (run ``grt-l3-d`` gives those nets
-M6-M7 at global route), and that tree has not been routed in detail yet. The
-layer check and the guide step count a net that feeds a clock gate as a leaf,
-against the rule above, so the split of the table follows the older rule.
+Two limits are not met by this tree. One leaf net of the window entry
+registers drives ten flops spread over 112 um, which gives four clock pins
+118.5 ps of slew at TT against sign-off's 60 ps; the tree stage now splits
+every leaf net whose loads span more than 60 um, which has not been routed.
+The detailed router leaves the corrected guides on 174 clock nets, so the
+layer rule is not yet held.
 
 Timing budget
 =============

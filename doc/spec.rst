@@ -628,9 +628,9 @@ Corner turn               47.9, 48.9 ps    +499.3 ps       +2.9 ps
 Source-tile ring          70.1, 71.5 ps    +196.7 ps       +22.7 ps
 ========================  ===============  ==============  ==============
 
-286 hold buffers sit at SRAM inputs after the tree stage (run ``close-a``),
-most of them on the corner-turn memories, whose write data come straight from
-the slicer's staging row. The forward window banks hold about 10 ps more hold
+286 hold buffers sit at SRAM inputs after the tree stage (run ``close-a``).
+The corner-turn memories, whose write data come straight from the slicer's
+staging row, keep the least hold slack. The forward window banks hold about 10 ps more hold
 slack than setup slack, so a later branch there would even the two sides.
 
 Tree figures of run close-a

@@ -182,3 +182,8 @@ for hold (+2.9 and +5.9 ps) and have setup to spare. Read data has over
 With the pending list updated, ``signoff run --only clocks,slack,electrical``
 on the same build reads slack PASS, clocks OPEN and electrical OPEN: no miss
 outside the list.
+
+Run ``eco-f`` (commit ``35c1272``) routes the nets of every cell within
+2 um of a new or moved cell again as well: 5,066 such cells, 7,902 nets
+without wires, an incremental global route with no overflow. It was in its
+detailed route when these records were written.

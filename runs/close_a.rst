@@ -185,5 +185,10 @@ outside the list.
 
 Run ``eco-f`` (commit ``35c1272``) routes the nets of every cell within
 2 um of a new or moved cell again as well: 5,066 such cells, 7,902 nets
-without wires, an incremental global route with no overflow. It was in its
-detailed route when these records were written.
+without wires, an incremental global route with no overflow. Its first pass
+reached 5,706 violations at half way and stopped with the same
+``[ERROR DRT-1231] Pin u_wrp.u_seq.g_layout[5].entry[3]$_DFF_P_/SE does not
+have access point``, although that cell's nets were now routed again. So the
+pin itself has lost its access, most likely to a new cell legalized against
+it; keeping new cells a site away from their neighbours while they are
+legalized is the next attempt (not tried).

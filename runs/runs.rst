@@ -61,7 +61,7 @@ close-a       3      detailed route      n/a       n/a       n/a        n/a     
 close-a       3      sign-off            +1.1      0         +0.4       n/a       0     12,798       ``close_a.rst``
 eco-d         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
 eco-e         3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
-eco-f         3      repair, routed      running   running   -3.0       n/a       n/a   n/a          ``close_a.rst``
+eco-f         3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the

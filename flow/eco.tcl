@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/leaf_guides.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired once more on parasitics
@@ -32,19 +33,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_2_route.spef
 }
 
-proc report_misses {label} {
-  puts "eco: $label"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
-  foreach {delay corner} {max slow min fast min slow} {
-    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-    set path [lindex $paths 0]
-    if {$path eq ""} {
-      error "eco: no $delay path at $corner"
-    }
-    puts [format "eco: %s %s worst slack %.1f ps at %s" $label "$delay/$corner" \
-      [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
-  }
-}
 
 # every cell's master, place and nets before the repair
 proc cell_state {inst} {
@@ -131,12 +119,12 @@ dict for {name state} $before {
 }
 puts "eco: $new_cells cells added, $changed_cells resized or moved, $removed_cells removed"
 
-# The nets of the neighbours are routed again too. A new or moved cell
-# changes the pin access of the cells beside it, and in run eco-e the router
-# stopped with DRT-1231 (a pin without access point) on a net that the
-# repair had not touched.
+# The nets of the neighbours are routed again too: a new or moved cell
+# changes the pin access of the cells that abut it. Run eco-f reached 2 um
+# (about seven rows up and down, 5,066 cells); the reach is now 0.2 um, the
+# abutting cells in the row and the rows above and below.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(2.0 * $dbu)}]
+set reach [expr {round(0.2 * $dbu)}]
 set bin [expr {round(10.0 * $dbu)}]
 # cells are binned by their lower left corner, so the search reaches one
 # cell width further left and down
@@ -189,45 +177,16 @@ check {![file exists $flow_dir/reports/5_3_congestion.rpt]} "the incremental glo
 raise_trunk_guides
 lower_leaf_guides
 
-# Nets that keep their wires lose their guides. With guides, the router
-# routes a net again over its old wires: in run eco-b its track assignment
-# took every net of the block (708,078 wires, against 23,566 in eco-c
-# without them).
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set guides [$net getGuides]
-  if {[llength $guides] > 0} {
-    foreach guide $guides {
-      odb::dbGuide_destroy $guide
-    }
-    incr unguided
-  }
+# The routing runs in a session of its own (flow/eco_route.tcl), which may
+# be repeated with more nets rerouted: the database with the new guides and
+# the list of the nets that lost their wires are its inputs.
+set stream [open $flow_dir/5_3_eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $stream $name
 }
-puts "eco: guides of $unguided unchanged nets removed"
-
-set_routing_layers -signal M2-M7
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $flow_dir/reports/5_3_eco_drc.rpt
-set violations -1
-if {[file exists $flow_dir/reports/5_3_eco_drc.rpt]} {
-  set stream [open $flow_dir/reports/5_3_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
-check {$violations == 0} "the router ends with no violations ($violations)"
+close $stream
 check {![catch {check_placement -verbose}]} "placement is legal after the repair"
-write_stage 5_3_eco
-
-# The database is written, so the extractor may rewrite the wires now.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_misses "after repair"
+write_stage 5_3_eco_guided
 if {$failures > 0} {
   exit 1
 }

@@ -62,6 +62,10 @@ close-a       3      sign-off            +1.1      0         +0.4       n/a     
 eco-d         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
 eco-e         3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
 eco-f         3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
+close-b       3      clock tree          +3.7      0         +2.8       n/a       n/a   n/a          ``close_b.rst``
+close-b       3      global route        -3.2      -3.2      -5.7       0         n/a   n/a          ``close_b.rst``
+eco-g         3      repair, routed      stopped   stopped   -3.0       n/a       n/a   n/a          ``close_b.rst``
+clkfirst-a    3      clock route only    stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -103,3 +107,15 @@ is ``make`` from commit ``657f57b`` on, in a build cache that held
 ``clean-a``'s results up to placement, so it starts at the tree stage.
 ``eco-b`` and ``eco-c`` ran the repair stage on the routed database of
 ``clean-a`` and were stopped in the first pass of their detailed route.
+
+Run ``close-b`` is ``make`` from commit ``aded5ad`` on (the repair stage
+from ``7f01e2f``), in the build cache of ``close-a``, so it starts at the
+tree stage, whose scripts had changed (scan chains in tree order, scan
+output buffers at their pins, leaf nets over 60 um split). Its global-route
+figures were written by ``flow/report_route.tcl`` in a session of its own on
+the stage's database, since the stage's own report stopped after its first
+line. ``eco-g`` ran the repair stage of ``7f01e2f`` on the detailed route of
+``close-a`` and was stopped in its second routing session, past the point
+where the first had stopped. ``clkfirst-a`` routed the clock nets alone on
+the global route of ``close-a`` and was stopped in its first pass.
+

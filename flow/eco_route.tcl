@@ -3,10 +3,12 @@ source [file dirname [info script]]/eco_common.tcl
 
 # Repair stage, routing session
 # Reads the repaired database with its guides (flow/eco.tcl) and routes the
-# nets that lost their wires there, and the nets of the cells named in
-# 5_3_eco_extra.txt. flow/eco_route.py names a cell there when the router
-# stopped with DRT-1231 on one of its pins, a pin of a net that kept its
-# wires: those nets are routed again on the guides of the first route.
+# nets that lost their wires there, the nets of the cells named in
+# 5_3_eco_extra.txt and the nets named in 5_3_eco_extra_nets.txt.
+# flow/eco_route.py names a cell when the router stopped with DRT-1231 on one
+# of its pins, and a net when the router ended with a violation against that
+# net while the net kept its wires: those nets are routed again on the guides
+# of the first route.
 load_stage $flow_dir/5_3_eco_guided.odb
 set ::clock_tree_built 1
 read_mode_sdc func
@@ -56,7 +58,27 @@ foreach name [read_names $flow_dir/5_3_eco_extra.txt] {
     incr extra
   }
 }
-puts "eco: [dict size $routed] nets to route, $extra of them beside pins without access"
+# nets named by the router's report of an earlier session: a violation
+# against a net that kept its wires, which the router does not move
+set named 0
+foreach name [read_names $flow_dir/5_3_eco_extra_nets.txt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: no net $name"
+  }
+  if {[dict exists $routed $name]} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    error "eco_route: net $name has no guides to route on"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set routed $name 1
+  incr named
+}
+puts "eco: [dict size $routed] nets to route, $extra of them beside pins without access, $named named by an earlier session's violations"
 
 # Nets that keep their wires lose their guides. With guides, the router
 # routes a net again over its old wires: in run eco-b its track assignment

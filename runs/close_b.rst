@@ -95,3 +95,74 @@ gave 1,151 violations at 30% and 2,200 at 60%, and took 20 GB at 4 threads,
 13.5 minutes to 60%. The run was stopped there for the repair-stage test;
 the signal route after it was not tried, so this attempt is not finished and
 the clock layer target stays open.
+
+Repair stage in close-b
+-----------------------
+
+The routed wires of ``close-b`` miss on their own extraction (the repair
+stage's first report)::
+
+  eco: before repair max/slow worst slack -10.6 ps at u_est.u_sad.g_next[4].row_q[27]$_DFF_P_/D
+  eco: before repair min/fast worst slack -13.1 ps at u_axi_rd.g_slot[0].word[237]$_DFF_P_/SI
+  eco: before repair min/slow worst slack -13.4 ps at u_axi_rd.g_slot[0].word[237]$_DFF_P_/SI
+
+No data pin was over its slew limit there. The repair (10% slew margin, 5 ps
+setup and hold margins) buffered 8 nets, resized 23 cells for 14 setup
+endpoints (22 of them to a faster threshold flavour) and put 124 hold buffers
+on 126 endpoints: 131 cells added and 22 changed. With the 739 abutting
+cells, 1,792 nets lost their wires.
+
+The first routing session stopped at 60 to 70% of its first pass with
+DRT-1231 on ``u_axi_rd.rdata_in[73]``/SE, again the scan-enable pin of a
+register whose nets were not touched. The second, with that register's nets
+routed again, went through all 64 passes in 1 h 05 min at 8 threads::
+
+  violations after each pass: 7150, 411, 193, 13, 3, 3, 3, 3, 3, 2, 2, ... 1
+
+and ended with one M2 short at (169.303, 55.656) between ``net21392``, a
+rerouted net, and ``net11713``, a net that kept its wires and had no guides.
+The stage failed its check (``FAIL: the router ends with no violations
+(1)``) and wrote no database, so make stopped before fill.
+
+The routing session now also reads the router's violation report when it
+ends with violations: each violation's nets that kept their wires are
+routed again on their guides in the next session (``5_3_eco_extra_nets.txt``).
+A violation in the report without a ``srcs`` line fails the stage; that
+parse was seen to reject such a report.
+
+Sign-off without the repair stage
+---------------------------------
+
+With the repair stage stopped, ``close-b`` was filled straight from its
+detailed route and signed off: ``make signoff FINAL_FROM=5_2_route`` from
+commit ``d516620`` in the same cache (the pending list of that commit).
+The verdict::
+
+  SIGNOFF FAIL mce (not signed off): 23 passed; failed: routing, slack, electrical; open: clocks, record
+
+=========================================  ==============  ==============
+Figure (sign-off)                          close-a         close-b
+=========================================  ==============  ==============
+Setup, SS                                  +1.1 ps         -10.6 ps
+Hold, FF                                   +0.4 ps         -11.5 ps
+Data pins over 150 ps                      3 (160.4 ps)    0
+Register clock pin slew, TT                118.5 ps        62.6 ps
+Port registers' arrival from the mean      met             35.1 ps
+Router rule misses in sign-off             0               1
+Power, workload at TT                      137.05 mW       137.15 mW
+IR drop                                    1.44%           1.45%
+Cell area                                  12,798 um2      12,848 um2
+Wire length                                702,070 um      708,835 um
+=========================================  ==============  ==============
+
+The electrical check failed only because its pending row had nothing left
+to hold: no data pin misses, so the row is removed. The data slew fix
+(scan output buffers at their pins) therefore holds on the routed wires.
+The leaf split took the register clock pin slew from 118.5 to 62.6 ps at
+TT; the four pins over 60 ps are again on the window entry registers
+(``u_est.u_window.g_entry[1].field_q[0]`` worst). The setup and hold misses
+are the ones the repair stage found and repaired on its own extraction.
+The routing check found one M2 corner spacing on
+``scan_enable_tree_0_445_net`` at (123.975, 59.337) um, which the detailed
+router's own check had not reported. Each miss is listed in
+``signoff/pending``.

@@ -66,6 +66,10 @@ close-b       3      clock tree          +3.7      0         +2.8       n/a     
 close-b       3      global route        -3.2      -3.2      -5.7       0         n/a   n/a          ``close_b.rst``
 eco-g         3      repair, routed      stopped   stopped   -3.0       n/a       n/a   n/a          ``close_b.rst``
 clkfirst-a    3      clock route only    stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
+close-b       3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``close_b.rst``
+close-b       3      repair, routed      -10.6     n/a       -13.1      n/a       1     n/a          ``close_b.rst``
+close-b       3      sign-off            -10.6     -73.0     -11.5      n/a       1     12,848       ``close_b.rst``
+eco-h         3      repair, routed      running   running   n/a        n/a       n/a   n/a          ``close_b.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -117,5 +121,10 @@ the stage's database, since the stage's own report stopped after its first
 line. ``eco-g`` ran the repair stage of ``7f01e2f`` on the detailed route of
 ``close-a`` and was stopped in its second routing session, past the point
 where the first had stopped. ``clkfirst-a`` routed the clock nets alone on
-the global route of ``close-a`` and was stopped in its first pass.
+the global route of ``close-a`` and was stopped in its first pass. The
+``close-b`` repair row gives the slacks that the stage started from on its
+own extraction and the one violation its router ended with; the stage wrote
+no database, and the sign-off row is the detailed route filled without it.
+``eco-h`` is the routing session again on ``close-b``'s repaired database,
+with the net of that violation routed again.
 

@@ -166,3 +166,11 @@ The routing check found one M2 corner spacing on
 ``scan_enable_tree_0_445_net`` at (123.975, 59.337) um, which the detailed
 router's own check had not reported. Each miss is listed in
 ``signoff/pending``.
+
+The project's checks on the same layout: scan shift 32 of 32 chains, four
+states after reset 14 of 14, SLVT 4.43%, utilization 56.21% at the
+floorplan and 60.20% routed, outline and floorplan pass. The clock slew
+check fails at 98.9 ps at SS on 12 tree pins (9 buffer inputs below the
+warp buffer-word clock gates and on BUFx2 delay-cell outputs, 3 window entry
+register clock pins at 73.8 ps), and the clock layer check on 1,344 shapes
+(130 trunk, 44 leaf nets).

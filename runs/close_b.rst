@@ -174,3 +174,13 @@ check fails at 98.9 ps at SS on 12 tree pins (9 buffer inputs below the
 warp buffer-word clock gates and on BUFx2 delay-cell outputs, 3 window entry
 register clock pins at 73.8 ps), and the clock layer check on 1,344 shapes
 (130 trunk, 44 leaf nets).
+
+Run eco-h
+---------
+
+``eco-h`` ran the routing session of commit ``7c210c0`` once on
+``close-b``'s repaired database, with the register of the DRT-1231 stop and
+``net11713``, the net that kept its wires in the last violation, routed
+again (1,928 nets). It passed the batch of the DRT-1231 stop (3,905
+violations at 70% of its first pass) and was then killed by the memory
+limit beside the sign-off run (28.5 GB). It wrote no database.

@@ -184,3 +184,8 @@ Run eco-h
 again (1,928 nets). It passed the batch of the DRT-1231 stop (3,905
 violations at 70% of its first pass) and was then killed by the memory
 limit beside the sign-off run (28.5 GB). It wrote no database.
+
+A second try of ``eco-h`` (same inputs, 8 threads, nothing beside it) passed
+the DRT-1231 batch and went on: violations after each pass 7068, 430, 197,
+7, 2, and still 2 after pass 16, when this record was written. It had not
+ended, and its result is not known here.

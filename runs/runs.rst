@@ -70,6 +70,7 @@ close-b       3      detailed route      n/a       n/a       n/a        n/a     
 close-b       3      repair, routed      -10.6     n/a       -13.1      n/a       1     n/a          ``close_b.rst``
 close-b       3      sign-off            -10.6     -73.0     -11.5      n/a       1     12,848       ``close_b.rst``
 eco-h         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
+eco-h2        3      repair, routed      running   running   n/a        n/a       2     n/a          ``close_b.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -127,5 +128,7 @@ own extraction and the one violation its router ended with; the stage wrote
 no database, and the sign-off row is the detailed route filled without it.
 ``eco-h`` is the routing session again on ``close-b``'s repaired database,
 with the net of that violation routed again; the memory limit killed it at
-70% of its first pass, beside the sign-off run.
+70% of its first pass, beside the sign-off run. ``eco-h2`` is the same
+session again; its DRC column is the router's count after pass 16, when
+the record was written.
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/leaf_guides.tcl
+source [file dirname [info script]]/clock_leaves.tcl
 source [file dirname [info script]]/eco_common.tcl
 
 # Repair on the routed database
@@ -60,6 +61,16 @@ foreach inst [$block getInsts] {
 # The router's state of the whole block is built before the edits, so
 # that the edited nets get new guides beside the unchanged ones.
 global_route -start_incremental
+
+# Clock drivers sized to the routed wires
+# The tree stage sizes its drivers for 55 ps at SS on placement parasitics.
+# On the extracted wires of run close-b the loads of five clock nets saw 68 to
+# 99 ps at SS, and sign-off read 62.6 ps at TT (limit 60) at four register
+# clock pins of one of them, behind a BUFx8. Each driver whose loads see more
+# than 60 ps at SS on the extracted wires takes the next larger cell, in
+# rounds; the parasitics stay those of the routed wires. The timing repairs
+# below see the clock arrivals that this gives.
+size_clock_drivers 60.0 3 {}
 
 # The margins are small: the wires that stay keep their parasitics, and the
 # rerouted nets are short.
@@ -160,6 +171,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: nets of $neighbours cells beside the changed ones routed again"
+
+# Nets named in flow/eco_nets.txt are routed again too, each for the reason
+# given there (a rule that the detailed router does not check).
+set stream [open [file dirname [info script]]/eco_nets.txt]
+set listed 0
+foreach line [split [read $stream] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set name [lindex [split $line] 0]
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco: no net $name (flow/eco_nets.txt)"
+  }
+  dict set touched $name 1
+  incr listed
+}
+close $stream
+puts "eco: $listed nets listed in flow/eco_nets.txt routed again"
 
 set rerouted 0
 dict for {name flag} $touched {

@@ -1,16 +1,24 @@
 #!/usr/bin/env python3
-"""Run the repair stage's routing session (flow/eco_route.tcl), again if need be.
+"""Run the repair stage's routing sessions (flow/eco_route.tcl).
 
-The detailed router can stop with DRT-1231, a pin without access point, on a
-net that kept its wires through the repair. Each time it does, the cell of
-that pin is added to 5_3_eco_extra.txt, whose nets are then routed again on
-the guides of the first route, and the session is repeated. The router can
-also end with violations against a net that kept its wires (run close-b: one
-M2 short against such a net after 64 passes). The nets of each violation in
-its report that were not routed are then added to 5_3_eco_extra_nets.txt and
-the session is repeated. At most --attempts sessions run. Any other failure,
-a DRT-1231 line that names no pin, or a violation report that names no
-unrouted net ends the stage with an error.
+The first session routes the nets that the repair touched. Two outcomes make
+another session:
+
+- The router stops with DRT-1231, a pin without access point, on a net that
+  kept its wires through the repair. The cell of that pin is named (in
+  5_3_eco_extra.txt for the first session, as a "cell" line of
+  5_3_eco_again.txt for a later one) and the session runs again on the same
+  database, with that cell's nets routed again.
+- The router ends with violations (a session writes its routed database to
+  5_3_eco_partial.odb then). The nets of each violation, on both sides, are
+  written as "net" lines to 5_3_eco_again.txt, and the next session starts
+  from that database and routes only those nets again. In run close-b one M2
+  short against a net that kept its wires was left after 64 passes: the
+  router moves no wire of such a net.
+
+At most --attempts sessions run. Any other failure, a DRT-1231 line that
+names no pin or names a cell already named, or a violation report that
+cannot be read ends the stage with an error.
 """
 import argparse
 import os
@@ -21,19 +29,22 @@ import sys
 PIN = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
 SOURCES = re.compile(r"^\s*srcs:(.*)$", re.M)
 VIOLATION = re.compile(r"^\s*violation type:", re.M)
+PARTIAL_WRITTEN = "written to 5_3_eco_partial.odb"
 
 
 def violation_nets(report):
     """Net names of every violation in the router's report; each must have sources."""
     text = open(report).read()
     sources = SOURCES.findall(text)
-    if len(sources) != len(VIOLATION.findall(text)):
-        raise ValueError(f"eco_route: {report}: a violation without a srcs line")
+    if not sources or len(sources) != len(VIOLATION.findall(text)):
+        raise ValueError(f"eco_route: {report}: no violation, or a violation without a srcs line")
     nets = []
     for line in sources:
         for item in line.split():
-            if item.startswith("net:"):
+            if item.startswith("net:") and item[4:] not in nets:
                 nets.append(item[4:])
+    if not nets:
+        raise ValueError(f"eco_route: {report}: the violations name no net")
     return nets
 
 
@@ -44,52 +55,58 @@ def cell_of(pin):
     return pin.rsplit("/", 1)[0]
 
 
+def write_lines(path, lines):
+    with open(path, "w") as stream:
+        stream.write("".join(f"{line}\n" for line in lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flow-dir", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", required=True)
-    parser.add_argument("--attempts", type=int, default=4)
+    parser.add_argument("--attempts", type=int, default=6)
     parser.add_argument("--script", default="flow/eco_route.tcl")
     parser.add_argument("--keep", action="store_true",
-                        help="start from the cells and nets named by an earlier run")
+                        help="start from the cells, nets and partial route of an earlier run")
     args = parser.parse_args()
 
     extra = os.path.join(args.flow_dir, "5_3_eco_extra.txt")
-    extra_nets = os.path.join(args.flow_dir, "5_3_eco_extra_nets.txt")
+    again = os.path.join(args.flow_dir, "5_3_eco_again.txt")
+    partial = os.path.join(args.flow_dir, "5_3_eco_partial.odb")
+    report = os.path.join(args.flow_dir, "reports", "5_3_eco_drc.rpt")
     if not args.keep:
-        open(extra, "w").close()
-        open(extra_nets, "w").close()
+        for path in (extra, again):
+            open(path, "w").close()
+        if os.path.exists(partial):
+            os.remove(partial)
     cells = open(extra).read().split()
-    named = open(extra_nets).read().split()
+    again_lines = [line for line in open(again).read().splitlines() if line.strip()]
+    continuing = os.path.exists(partial)
     for attempt in range(1, args.attempts + 1):
         log = os.path.join(args.flow_dir, "logs", f"5_3_eco_route_{attempt}.log")
+        env = dict(os.environ, ECO_CONTINUE="1" if continuing else "0")
         with open(log, "w") as stream:
             result = subprocess.run(
                 [args.openroad, "-threads", args.threads, "-no_init", "-no_splash",
                  "-exit", args.script],
-                stdout=stream, stderr=subprocess.STDOUT)
+                stdout=stream, stderr=subprocess.STDOUT, env=env)
         with open(log) as stream:
             text = stream.read()
-        print(f"eco_route: attempt {attempt} ended with code {result.returncode} ({log})")
+        kind = "continuing from the partial route" if continuing else "first"
+        print(f"eco_route: attempt {attempt} ({kind}) ended with code {result.returncode} ({log})")
         if result.returncode == 0:
             if "write_stage: 5_3_eco.odb" not in text:
                 print("eco_route: the session ended without writing 5_3_eco.odb")
                 return 1
             return 0
-        if "DRT-1231" not in text and "FAIL: the router ends with no violations" in text:
-            routed = set(open(os.path.join(args.flow_dir, "5_3_eco_nets.txt")).read().split())
-            routed.update(named)
-            report = os.path.join(args.flow_dir, "reports", "5_3_eco_drc.rpt")
-            fresh = sorted(set(n for n in violation_nets(report) if n not in routed))
-            if not fresh:
-                print("eco_route: the violations left name no net that kept its wires")
-                return 1
-            for net in fresh:
-                print(f"eco_route: a violation against {net}, which kept its wires; it is routed again")
-            named.extend(fresh)
-            with open(extra_nets, "w") as stream:
-                stream.write("".join(f"{net}\n" for net in named))
+        if "DRT-1231" not in text and PARTIAL_WRITTEN in text:
+            nets = violation_nets(report)
+            for net in nets:
+                print(f"eco_route: {net} is in a violation left; it is routed again")
+            again_lines = [f"net {net}" for net in nets]
+            write_lines(again, again_lines)
+            continuing = True
             continue
         if "DRT-1231" not in text:
             print("eco_route: the session failed for another reason; last lines:")
@@ -99,15 +116,20 @@ def main():
         if not pins:
             print("eco_route: DRT-1231 without a pin name")
             return 1
-        new = [cell_of(pin) for pin in pins if cell_of(pin) not in cells]
+        named = [line.split(" ", 1)[1] for line in again_lines if line.startswith("cell ")]
+        known = named if continuing else cells
+        new = [cell_of(pin) for pin in pins if cell_of(pin) not in known]
         if not new:
             print(f"eco_route: DRT-1231 again on {pins} after their nets were routed again")
             return 1
         for pin in pins:
             print(f"eco_route: DRT-1231 on {pin}; its cell's nets are routed again")
-        cells.extend(new)
-        with open(extra, "w") as stream:
-            stream.write("".join(f"{cell}\n" for cell in cells))
+        if continuing:
+            again_lines.extend(f"cell {cell}" for cell in new)
+            write_lines(again, again_lines)
+        else:
+            cells.extend(new)
+            write_lines(extra, cells)
     print(f"eco_route: no attempt of {args.attempts} routed the repair")
     return 1
 

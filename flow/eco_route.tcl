@@ -2,14 +2,26 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_common.tcl
 
 # Repair stage, routing session
-# Reads the repaired database with its guides (flow/eco.tcl) and routes the
-# nets that lost their wires there, the nets of the cells named in
-# 5_3_eco_extra.txt and the nets named in 5_3_eco_extra_nets.txt.
-# flow/eco_route.py names a cell when the router stopped with DRT-1231 on one
-# of its pins, and a net when the router ended with a violation against that
-# net while the net kept its wires: those nets are routed again on the guides
-# of the first route.
-load_stage $flow_dir/5_3_eco_guided.odb
+# First session (ECO_CONTINUE unset): reads the repaired database with its
+# guides (flow/eco.tcl) and routes the nets that lost their wires there and
+# the nets of the cells named in 5_3_eco_extra.txt. flow/eco_route.py names a
+# cell when the router stopped with DRT-1231 on one of its pins.
+# Later sessions (ECO_CONTINUE=1): read the routed database that the session
+# before wrote when it ended with violations (5_3_eco_partial.odb), and route
+# again only the nets named in 5_3_eco_again.txt ("net NAME" or "cell NAME"
+# lines): the nets of the violations left, on both sides, and the nets of a
+# cell whose pin stopped the router. They are routed on their guides in the
+# repaired database. A violation against a net that kept its wires is one
+# that the router cannot mend by itself (run close-b: one M2 short after 64
+# passes), since it moves no wire of such a net.
+set continuing [expr {[info exists ::env(ECO_CONTINUE)] && $::env(ECO_CONTINUE) eq "1"}]
+set partial $flow_dir/5_3_eco_partial.odb
+if {$continuing} {
+  load_stage $partial
+} else {
+  file delete -force $partial
+  load_stage $flow_dir/5_3_eco_guided.odb
+}
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
@@ -32,53 +44,97 @@ proc read_names {file} {
 }
 
 set routed [dict create]
-foreach name [read_names $flow_dir/5_3_eco_nets.txt] {
-  dict set routed $name 1
-}
-check {[dict size $routed] > 0} "the repair stage names the nets it changed ([dict size $routed])"
-
 set extra 0
-foreach name [read_names $flow_dir/5_3_eco_extra.txt] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco_route: no cell $name"
+set named 0
+if {$continuing} {
+  # guides of the repaired database, for the nets routed again
+  set guided [odb::dbDatabase_create]
+  odb::read_db $guided $flow_dir/5_3_eco_guided.odb
+  set guided_block [[$guided getChip] getBlock]
+  set tech [ord::get_db_tech]
+  set names {}
+  foreach line [read_names $flow_dir/5_3_eco_again.txt] {
+    # names keep their escapes, so the line is split as a string
+    set gap [string first " " $line]
+    set kind [string range $line 0 [expr {$gap - 1}]]
+    set name [string trim [string range $line [expr {$gap + 1}] end]]
+    if {$kind eq "net"} {
+      lappend names $name
+    } elseif {$kind eq "cell"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco_route: no cell $name"
+      }
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend names [$net getName]
+        }
+      }
+    } else {
+      error "eco_route: unparsed line in 5_3_eco_again.txt: $line"
+    }
   }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $routed $name]} {
       continue
     }
-    if {[llength [$net getGuides]] == 0} {
-      error "eco_route: net [$net getName] of $name has no guides to route on"
+    set source [$guided_block findNet $name]
+    if {$source eq "NULL" || [llength [$source getGuides]] == 0} {
+      error "eco_route: net $name has no guides in the repaired database"
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide [$source getGuides] {
+      set via [$guide getViaLayer]
+      if {$via ne "NULL"} {
+        set via [$tech findLayer [$via getName]]
+      }
+      odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via \
+        [$guide getBox] [$guide isCongested]
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set routed [$net getName] 1
-    incr extra
+    dict set routed $name 1
+    incr named
+  }
+  odb::dbDatabase_destroy $guided
+  check {[dict size $routed] > 0} "the session names nets to route again ([dict size $routed])"
+} else {
+  set routed [dict create]
+  foreach name [read_names $flow_dir/5_3_eco_nets.txt] {
+    dict set routed $name 1
+  }
+  check {[dict size $routed] > 0} "the repair stage names the nets it changed ([dict size $routed])"
+
+  foreach name [read_names $flow_dir/5_3_eco_extra.txt] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_route: no cell $name"
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} {
+        continue
+      }
+      if {[llength [$net getGuides]] == 0} {
+        error "eco_route: net [$net getName] of $name has no guides to route on"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set routed [$net getName] 1
+      incr extra
+    }
   }
 }
-# nets named by the router's report of an earlier session: a violation
-# against a net that kept its wires, which the router does not move
-set named 0
-foreach name [read_names $flow_dir/5_3_eco_extra_nets.txt] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route: no net $name"
-  }
-  if {[dict exists $routed $name]} {
-    continue
-  }
-  if {[llength [$net getGuides]] == 0} {
-    error "eco_route: net $name has no guides to route on"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set routed $name 1
-  incr named
-}
-puts "eco: [dict size $routed] nets to route, $extra of them beside pins without access, $named named by an earlier session's violations"
+puts "eco: [dict size $routed] nets to route, $extra of them beside pins without access, $named named by an earlier session"
 
 # Nets that keep their wires lose their guides. With guides, the router
 # routes a net again over its old wires: in run eco-b its track assignment
@@ -100,8 +156,12 @@ foreach net [$block getNets] {
 puts "eco: guides of $unguided unchanged nets removed"
 
 set_routing_layers -signal M2-M7
+# 24 passes: in run eco-h2 two violations were left from the fourth pass to
+# pass 21 and one at pass 23; in close-b's repair one M2 short against a net
+# that kept its wires was left after 64 passes. The next session routes the
+# nets on both sides of each violation left again, from these wires.
 file delete -force $flow_dir/reports/5_3_eco_drc.rpt
-detailed_route -droute_end_iter 64 -verbose 1 \
+detailed_route -droute_end_iter 24 -verbose 1 \
   -output_drc $flow_dir/reports/5_3_eco_drc.rpt
 set violations -1
 if {[file exists $flow_dir/reports/5_3_eco_drc.rpt]} {
@@ -112,6 +172,12 @@ if {[file exists $flow_dir/reports/5_3_eco_drc.rpt]} {
 check {$violations == 0} "the router ends with no violations ($violations)"
 check {![catch {check_placement -verbose}]} "placement is legal after the repair"
 if {$failures > 0} {
+  if {$violations > 0} {
+    # the next session starts from these wires
+    write_db $partial.tmp
+    file rename -force $partial.tmp $partial
+    puts "eco: routed database with $violations violations written to 5_3_eco_partial.odb"
+  }
   exit 1
 }
 write_stage 5_3_eco

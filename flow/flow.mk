@@ -40,7 +40,7 @@ INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
-INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py flow/leaf_guides.tcl
+INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py flow/leaf_guides.tcl
 INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
 INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
 

@@ -128,6 +128,16 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 	$(STAGE_ENV) $(PYTHON) flow/eco_route.py --flow-dir $(FLOW_DIR) --threads $(NUM_CORES) --openroad $(OPENROAD)
 
+# Routed slacks of the repair stage on its own extraction. The routing
+# session's closing lines time the database without its parasitics (see
+# flow/report_eco.tcl); these are the figures to read.
+$(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb $(call digest,5_2_extract) | libs
+	$(call run_stage,flow/extract.tcl,5_3_extract,EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb EXTRACT_SPEF=$@)
+
+report-eco: $(FLOW_DIR)/5_3_eco.spef | libs
+	$(call run_stage,flow/report_eco.tcl,report_eco)
+	@grep "^eco:" $(FLOW_DIR)/logs/report_eco.log
+
 FINAL_FROM ?= 5_3_eco
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(call digest,6_final) | libs
 	$(call run_stage,flow/final.tcl,6_final)
@@ -171,4 +181,4 @@ route: libs $(FLOW_DIR)/5_2_route.odb
 eco: libs $(FLOW_DIR)/5_3_eco.odb
 gds: libs $(FLOW_DIR)/6_final.gds
 
-.PHONY: cts route-global route eco gds report-tree
+.PHONY: cts route-global route eco gds report-tree report-eco

@@ -187,5 +187,6 @@ limit beside the sign-off run (28.5 GB). It wrote no database.
 
 A second try of ``eco-h`` (same inputs, 8 threads, nothing beside it) passed
 the DRT-1231 batch and went on: violations after each pass 7068, 430, 197,
-7, 2, and still 2 after pass 16, when this record was written. It had not
-ended, and its result is not known here.
+7, 2, and still 2 after pass 16, when this record was written. It then
+reached one violation at pass 23 and ended with the session that ran it,
+during pass 24; it wrote no database.

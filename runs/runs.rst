@@ -70,7 +70,11 @@ close-b       3      detailed route      n/a       n/a       n/a        n/a     
 close-b       3      repair, routed      -10.6     n/a       -13.1      n/a       1     n/a          ``close_b.rst``
 close-b       3      sign-off            -10.6     -73.0     -11.5      n/a       1     12,848       ``close_b.rst``
 eco-h         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
-eco-h2        3      repair, routed      running   running   n/a        n/a       2     n/a          ``close_b.rst``
+eco-h2        3      repair, routed      ended     ended     n/a        n/a       1     n/a          ``close_b.rst``
+eco-t         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_c.rst``
+eco-r         3      repair only         -10.6     n/a       -13.1      0         n/a   n/a          ``close_c.rst``
+close-c       3      repair, routed      +5.4      0         +3.8       0         0     n/a          ``close_c.rst``
+close-c       3      sign-off            +5.4      0         +3.8       n/a       0     12,858       ``close_c.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -131,4 +135,12 @@ with the net of that violation routed again; the memory limit killed it at
 70% of its first pass, beside the sign-off run. ``eco-h2`` is the same
 session again; its DRC column is the router's count after pass 16, when
 the record was written.
-
+``eco-h2`` ended with the session: its last count was one violation at pass
+23, and it wrote no database. ``eco-t`` tried the continuing routing session
+of commit ``c21abd8`` on ``close-b``'s detailed route and was stopped at 30%
+of its first pass; ``eco-r`` is the repair session of the same commit alone
+(its row gives the slacks it started from). Run ``close-c`` is ``make
+signoff`` from commit ``c21abd8`` in ``close-b``'s cache, which starts at the
+repair stage: its repair row gives the slacks of ``make report-eco`` on the
+stage's own extraction and the router's final count, its sign-off row the
+sign-off command's figures (hold is the FF corner; TNS 0).

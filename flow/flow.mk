@@ -41,6 +41,8 @@ INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py flow/leaf_guides.tcl
+INPUTS_5_4_clock := $(COMMON_TCL) flow/eco_clock.tcl flow/clock_leaves.tcl flow/leaf_guides.tcl \
+	flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py
 INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
 INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
 
@@ -138,7 +140,19 @@ report-eco: $(FLOW_DIR)/5_3_eco.spef | libs
 	$(call run_stage,flow/report_eco.tcl,report_eco)
 	@grep "^eco:" $(FLOW_DIR)/logs/report_eco.log
 
-FINAL_FROM ?= 5_3_eco
+# Clock repeaters on the repaired, routed database (flow/eco_clock.tcl), then
+# the repair stage's routing sessions (flow/eco_route.py) on the edited
+# database, in a folder of its own: the sessions read and write their files
+# under the repair stage's names in the folder they are given.
+CLOCK_ECO_DIR = $(FLOW_DIR)/5_4_clock
+$(FLOW_DIR)/5_4_clock.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(call digest,5_4_clock) | libs
+	mkdir -p $(CLOCK_ECO_DIR)/logs $(CLOCK_ECO_DIR)/reports
+	$(call run_stage,flow/eco_clock.tcl,5_4_clock,ECO_CLOCK_DIR=$(CLOCK_ECO_DIR))
+	$(STAGE_ENV) FLOW_DIR=$(CLOCK_ECO_DIR) $(PYTHON) flow/eco_route.py --flow-dir $(CLOCK_ECO_DIR) \
+		--threads $(NUM_CORES) --openroad $(OPENROAD)
+	mv $(CLOCK_ECO_DIR)/5_3_eco.odb $@
+
+FINAL_FROM ?= 5_4_clock
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(call digest,6_final) | libs
 	$(call run_stage,flow/final.tcl,6_final)
 
@@ -178,7 +192,7 @@ report-tree: | libs
 cts: libs $(FLOW_DIR)/4_cts.odb
 route-global: libs $(FLOW_DIR)/5_1_grt.odb
 route: libs $(FLOW_DIR)/5_2_route.odb
-eco: libs $(FLOW_DIR)/5_3_eco.odb
+eco: libs $(FLOW_DIR)/5_4_clock.odb
 gds: libs $(FLOW_DIR)/6_final.gds
 
 .PHONY: cts route-global route eco gds report-tree report-eco

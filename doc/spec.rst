@@ -566,6 +566,12 @@ SS on placement parasitics, and splits nets that are still over it. The 55 ps
 target keeps the routed tree, about 1.2 times slower at its worst pin, within
 the 70 ps limit.
 
+On the routed wires, two later stages see the clock slew that the routed
+wires give. The repair stage (``flow/eco.tcl``) sizes up each clock driver
+whose loads see more than 60 ps at SS on the extracted wires, and the clock
+repeater stage (``flow/eco_clock.tcl``) puts a ``BUFx8`` half way between a
+leaf driver and any register clock pin still over 63 ps at SS (60 ps at TT).
+
 These steps change arrivals after the builder has balanced the tree, so the
 tree is balanced once more as its last step. The registers of each clock net
 form a group, and the target is the 95th percentile of the groups' mean
@@ -662,12 +668,15 @@ Worst clock pin slew, routed                123.6 ps at SS, 118.5 ps at TT
                                             (4 pins of one leaf net)
 ==========================================  =====================================
 
-Two limits are not met by this tree. One leaf net of the window entry
-registers drives ten flops spread over 112 um, which gives four clock pins
-118.5 ps of slew at TT against sign-off's 60 ps; the tree stage now splits
-every leaf net whose loads span more than 60 um, which has not been routed.
-The detailed router leaves the corrected guides on 174 clock nets, so the
-layer rule is not yet held.
+Two limits were not met by this tree. One leaf net of the window entry
+registers drives ten flops spread over 112 um, which gave four clock pins
+118.5 ps of slew at TT against sign-off's 60 ps. The tree stage now splits
+every leaf net whose loads span more than 60 um; on the routed layout of run
+``close-c`` one register clock pin was left at 67.8 ps at TT (a register 81
+um from the rest of its split net), and in run ``close-d`` a repeater half
+way along that wire took it to 29.9 ps at SS. The detailed router leaves the
+corrected guides on many clock nets (1,528 shapes off their layers on 131
+trunk and 48 leaf nets in ``close-c``), so the layer rule is not yet held.
 
 Timing budget
 =============

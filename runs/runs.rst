@@ -75,6 +75,8 @@ eco-t         3      repair, routed      stopped   stopped   n/a        n/a     
 eco-r         3      repair only         -10.6     n/a       -13.1      0         n/a   n/a          ``close_c.rst``
 close-c       3      repair, routed      +5.4      0         +3.8       0         0     n/a          ``close_c.rst``
 close-c       3      sign-off            +5.4      0         +3.8       n/a       0     12,858       ``close_c.rst``
+close-d       3      clock repeater      n/a       n/a       -3.1       0         0     n/a          ``close_d.rst``
+close-d       3      sign-off            +5.4      0         -3.1       n/a       0     12,858       ``close_d.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -144,3 +146,7 @@ signoff`` from commit ``c21abd8`` in ``close-b``'s cache, which starts at the
 repair stage: its repair row gives the slacks of ``make report-eco`` on the
 stage's own extraction and the router's final count, its sign-off row the
 sign-off command's figures (hold is the FF corner; TNS 0).
+Run ``close-d`` is ``make signoff`` from commit ``1d2a684`` in the same
+cache, which starts at the clock repeater stage; its stage row gives the
+hold at the register behind the repeater on the stage's database with the
+flow's extraction, and the router's final count.

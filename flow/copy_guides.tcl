@@ -1,0 +1,52 @@
+source [file dirname [info script]]/common.tcl
+
+# Input of the second repair stage (5_5_repair)
+# A database that the repair stage's routing sessions wrote keeps guides only
+# on the nets those sessions routed (flow/eco_route.tcl removes the others).
+# The repair stage (flow/eco.tcl) starts an incremental global route, which
+# needs the routes of the whole block, so every other net takes its guides
+# from the database that the edit before those sessions wrote. Wires and
+# placement are not changed.
+#   GUIDES_DB    routed database (read)
+#   GUIDES_FROM  database whose guides are copied (read)
+#   GUIDES_OUT   database written
+load_stage $::env(GUIDES_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set guided [odb::dbDatabase_create]
+odb::read_db $guided $::env(GUIDES_FROM)
+set guided_block [[$guided getChip] getBlock]
+set copied 0
+set missing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set source [$guided_block findNet [$net getName]]
+  if {$source eq "NULL" || [llength [$source getGuides]] == 0} {
+    if {[$net getWire] ne "NULL"} {
+      incr missing
+      puts "copy_guides: no guides for routed net [$net getName]"
+    }
+    continue
+  }
+  foreach guide [$source getGuides] {
+    set via [$guide getViaLayer]
+    if {$via ne "NULL"} {
+      set via [$tech findLayer [$via getName]]
+    }
+    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via \
+      [$guide getBox] [$guide isCongested]
+  }
+  incr copied
+}
+odb::dbDatabase_destroy $guided
+puts "copy_guides: guides of $copied nets copied"
+check {$copied > 0} "guides are copied ($copied nets)"
+check {$missing == 0} "every routed net has guides ($missing without)"
+if {$failures > 0} {
+  exit 1
+}
+write_db $::env(GUIDES_OUT).tmp
+file rename -force $::env(GUIDES_OUT).tmp $::env(GUIDES_OUT)
+puts "copy_guides: $::env(GUIDES_OUT) written"

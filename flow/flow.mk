@@ -163,11 +163,12 @@ $(FLOW_DIR)/5_4_clock.spef: $(FLOW_DIR)/5_4_clock.odb $(call digest,5_2_extract)
 # routing sessions run unchanged in a folder of their own, where their input
 # names (5_2_route.odb and .spef) stand for the repeater stage's database,
 # with the guides of the nets that its sessions did not route copied back
-# (flow/copy_guides.tcl), and its extraction.
+# from the first repair stage's edit (flow/copy_guides.tcl), and its
+# extraction.
 REPAIR_AGAIN_DIR = $(FLOW_DIR)/5_5_repair
-$(FLOW_DIR)/5_5_repair.odb: $(FLOW_DIR)/5_4_clock.odb $(FLOW_DIR)/5_4_clock.spef $(call digest,5_5_repair) | libs
+$(FLOW_DIR)/5_5_repair.odb: $(FLOW_DIR)/5_4_clock.odb $(FLOW_DIR)/5_4_clock.spef $(FLOW_DIR)/5_3_eco.odb $(call digest,5_5_repair) | libs
 	mkdir -p $(REPAIR_AGAIN_DIR)/logs $(REPAIR_AGAIN_DIR)/reports
-	$(call run_stage,flow/copy_guides.tcl,5_5_guides,GUIDES_DB=$(FLOW_DIR)/5_4_clock.odb GUIDES_FROM=$(CLOCK_ECO_DIR)/5_3_eco_guided.odb GUIDES_OUT=$(REPAIR_AGAIN_DIR)/5_2_route.odb)
+	$(call run_stage,flow/copy_guides.tcl,5_5_guides,GUIDES_DB=$(FLOW_DIR)/5_4_clock.odb GUIDES_FROM=$(FLOW_DIR)/5_3_eco_guided.odb GUIDES_OUT=$(REPAIR_AGAIN_DIR)/5_2_route.odb)
 	cp $(FLOW_DIR)/5_4_clock.spef $(REPAIR_AGAIN_DIR)/5_2_route.spef
 	$(call run_stage,flow/eco.tcl,5_5_repair,FLOW_DIR=$(REPAIR_AGAIN_DIR))
 	$(STAGE_ENV) FLOW_DIR=$(REPAIR_AGAIN_DIR) $(PYTHON) flow/eco_route.py --flow-dir $(REPAIR_AGAIN_DIR) \

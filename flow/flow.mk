@@ -43,7 +43,8 @@ INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py flow/leaf_guides.tcl
 INPUTS_5_4_clock := $(COMMON_TCL) flow/eco_clock.tcl flow/clock_leaves.tcl flow/leaf_guides.tcl \
 	flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py
-INPUTS_5_5_repair := $(INPUTS_5_3_eco) flow/copy_guides.tcl
+INPUTS_5_5_repair := $(COMMON_TCL) flow/copy_guides.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/leaf_guides.tcl \
+	flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py
 INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
 INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
 
@@ -156,24 +157,21 @@ $(FLOW_DIR)/5_4_clock.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(ca
 $(FLOW_DIR)/5_4_clock.spef: $(FLOW_DIR)/5_4_clock.odb $(call digest,5_2_extract) | libs
 	$(call run_stage,flow/extract.tcl,5_4_extract,EXTRACT_DB=$(FLOW_DIR)/5_4_clock.odb EXTRACT_SPEF=$@)
 
-# The repair stage once more, on the repeater stage's routed database and its
-# extraction: a repeater moves its registers' clock arrival (run close-d: 29.2
-# ps later at FF on u_est.u_window.g_entry[1].field_q[0], hold -3.1 ps), and
-# slew, setup and hold are repaired again after it. flow/eco.tcl and its
-# routing sessions run unchanged in a folder of their own, where their input
-# names (5_2_route.odb and .spef) stand for the repeater stage's database,
-# with the guides of the nets that its sessions did not route copied back
-# from the first repair stage's edit (flow/copy_guides.tcl), and its
-# extraction.
-REPAIR_AGAIN_DIR = $(FLOW_DIR)/5_5_repair
+# Hold repaired again on the repeater stage's routed database and its
+# extraction (flow/eco_hold.tcl): a repeater moves its registers' clock (run
+# close-d: 29.2 ps later at FF on u_est.u_window.g_entry[1].field_q[0], hold
+# -3.1 ps). The stage starts from that database with the guides of the nets
+# that its sessions did not route copied back from the repair stage's edit
+# (flow/copy_guides.tcl); the repair stage's routing sessions then route the
+# nets it changed, in a folder of its own.
+HOLD_ECO_DIR = $(FLOW_DIR)/5_5_repair
 $(FLOW_DIR)/5_5_repair.odb: $(FLOW_DIR)/5_4_clock.odb $(FLOW_DIR)/5_4_clock.spef $(FLOW_DIR)/5_3_eco.odb $(call digest,5_5_repair) | libs
-	mkdir -p $(REPAIR_AGAIN_DIR)/logs $(REPAIR_AGAIN_DIR)/reports
-	$(call run_stage,flow/copy_guides.tcl,5_5_guides,GUIDES_DB=$(FLOW_DIR)/5_4_clock.odb GUIDES_FROM=$(FLOW_DIR)/5_3_eco_guided.odb GUIDES_OUT=$(REPAIR_AGAIN_DIR)/5_2_route.odb)
-	cp $(FLOW_DIR)/5_4_clock.spef $(REPAIR_AGAIN_DIR)/5_2_route.spef
-	$(call run_stage,flow/eco.tcl,5_5_repair,FLOW_DIR=$(REPAIR_AGAIN_DIR))
-	$(STAGE_ENV) FLOW_DIR=$(REPAIR_AGAIN_DIR) $(PYTHON) flow/eco_route.py --flow-dir $(REPAIR_AGAIN_DIR) \
+	mkdir -p $(HOLD_ECO_DIR)/logs $(HOLD_ECO_DIR)/reports
+	$(call run_stage,flow/copy_guides.tcl,5_5_guides,GUIDES_DB=$(FLOW_DIR)/5_4_clock.odb GUIDES_FROM=$(FLOW_DIR)/5_3_eco_guided.odb GUIDES_OUT=$(HOLD_ECO_DIR)/5_4_clock_guided.odb)
+	$(call run_stage,flow/eco_hold.tcl,5_5_repair,FLOW_DIR=$(HOLD_ECO_DIR) ECO_DB=$(HOLD_ECO_DIR)/5_4_clock_guided.odb ECO_SPEF=$(FLOW_DIR)/5_4_clock.spef)
+	$(STAGE_ENV) FLOW_DIR=$(HOLD_ECO_DIR) $(PYTHON) flow/eco_route.py --flow-dir $(HOLD_ECO_DIR) \
 		--threads $(NUM_CORES) --openroad $(OPENROAD)
-	mv $(REPAIR_AGAIN_DIR)/5_3_eco.odb $@
+	mv $(HOLD_ECO_DIR)/5_3_eco.odb $@
 
 FINAL_FROM ?= 5_5_repair
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(call digest,6_final) | libs

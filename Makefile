@@ -41,10 +41,12 @@ test:
 		FUNCTION_JOBS=$(TEST_FUNCTION_JOBS) model-check function-ci ci-flow early
 
 # whole sign-off of the routed block, then the project's own checks; every
-# part runs, and any failure fails the target
+# part runs, and any failure fails the target. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/6_final.gds
 	@status=0; \
-	signoff run signoff/mce.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim xprop-sim checks || status=1; \
 	exit $$status
 

@@ -571,6 +571,9 @@ wires give. The repair stage (``flow/eco.tcl``) sizes up each clock driver
 whose loads see more than 60 ps at SS on the extracted wires, and the clock
 repeater stage (``flow/eco_clock.tcl``) puts a ``BUFx8`` half way between a
 leaf driver and any register clock pin still over 63 ps at SS (60 ps at TT).
+A repeater makes its registers' clock later, so a hold stage
+(``flow/eco_hold.tcl``) repairs hold once more on the repeater stage's
+extraction, with the repair stage's 5 ps margin at FF.
 
 These steps change arrivals after the builder has balanced the tree, so the
 tree is balanced once more as its last step. The registers of each clock net

@@ -11,8 +11,9 @@ interrupt. The function, the registers and the memory formats are given in
 the MCE block specification and the MCE interface specification. This
 document gives what the SoC needs to place, connect, time and test the block.
 
-The block is not signed off. Every figure below names the run that made it,
-and figures of the hand-off views that are not built yet are marked pending.
+The block is signed off (SIGNOFF PASS, run ``release-a``). One rule of the
+plan is not met: the clock wires are not kept to their layers (see Known
+limitations). Every figure below names the run that made it.
 
 Pins
 ====
@@ -60,19 +61,20 @@ Static IR drop
 The requirement of 2% per rail is shared between the block and the SoC, since
 their drops add. The block's own drop, from ideal supplies at its M9 pins, is:
 
-======  ==================  =======================================  ==========
+======  ==================  =======================================  =============
 Rail    Drop                Worst point                              Run
-======  ==================  =======================================  ==========
-VDD     1.41% (9.89 mV)     an SRAM clock buffer in the backward     ``clean-a``
-                            window channel
-VSS     1.22% (8.53 mV)     forward window bank 2                    ``clean-a``
-======  ==================  =======================================  ==========
+======  ==================  =======================================  =============
+VDD     1.45% (10.1 mV)     an SRAM clock buffer in the backward     ``release-a``
+                            window channel (161.1, 107.7 um)
+VSS     1.43% (10.0 mV)     an SRAM clock buffer in the backward     ``release-a``
+                            window channel (169.8, 108.0 um)
+======  ==================  =======================================  =============
 
 The SoC grid must therefore hold its own drop to the block's M9 pins within
-0.59% on VDD and 0.78% on VSS. The block's figures rest on the assumed SRAM
+0.55% on VDD and 0.57% on VSS. The block's figures rest on the assumed SRAM
 powers of the specification (48.0 mW in all), since the SRAM views carry none,
-so they are estimates. The power of the workload run is 137.19 mW at TT (run
-``clean-a``).
+so they are estimates. The power of the workload run is 137.15 mW at TT, 110.10 mW of it
+in the SRAMs (run ``release-a``).
 
 Clocks
 ======
@@ -89,18 +91,18 @@ inside the block. The timing of the block's ports counts from the mean clock
 arrival at its port registers, so the SoC balances the clock it brings to each
 clock pin against that arrival:
 
-===============================  ==========  ==========  ==========  ==========
+===============================  ==========  ==========  ==========  =============
 Mean arrival at port registers   SS          TT          FF          Run
-===============================  ==========  ==========  ==========  ==========
-``clk``                          325.7 ps    239.6 ps    197.8 ps    ``clean-a``
-``pclk``                         181.4 ps    129.2 ps    103.9 ps    ``clean-a``
-===============================  ==========  ==========  ==========  ==========
+===============================  ==========  ==========  ==========  =============
+``clk``                          355.9 ps    258.8 ps    211.1 ps    ``release-a``
+``pclk``                         178.4 ps    127.2 ps    102.6 ps    ``release-a``
+===============================  ==========  ==========  ==========  =============
 
-The AXI port registers' arrivals spread up to 80.5 ps from the mean at SS
-(run ``clean-a``), against 50 ps that the port budgets allow, so the AXI
-interface has up to 30.5 ps less margin than its budget until the tree of the
-AXI read slots is repaired. The Liberty models carry the block's own clock
-insertion delay to the port registers (pending).
+The port registers' arrivals lie within 32.7 ps of the mean at SS for
+``clk`` (``u_axi_rd.g_slot[0].word[237]`` at the far end) and 10.8 ps for
+``pclk``, against 50 ps that the port budgets allow (run ``release-a``). The
+Liberty models carry the block's own clock insertion delay to the port
+registers (run ``handoff-release-a``, ``runs/model_check.rst``).
 
 Resets
 ======
@@ -168,16 +170,16 @@ high. In the functional mode ``scan_en`` must be held low. Every scan cell is
 an ``SDFH`` whose scan path leaves through the inverting output, so each flop
 of a chain inverts the data that it passes on.
 
-==========  ==========  ===============  =========
+==========  ==========  ===============  =============
 Chains      Clock       Flops a chain    Run
-==========  ==========  ===============  =========
-0 to 29     ``clk``     456 or 457       ``clean-a``
-30, 31      ``pclk``    338              ``clean-a``
-==========  ==========  ===============  =========
+==========  ==========  ===============  =============
+0 to 29     ``clk``     456 or 457       ``release-a``
+30, 31      ``pclk``    338              ``release-a``
+==========  ==========  ===============  =============
 
 Both clocks shift at 100 MHz, and no chain changes clock. The project's shift
 simulation (``make scan-sim``) passed every chain end to end on the routed
-netlist of run ``clean-a``. The order of the flops on each chain is written by
+netlist of run ``release-a``. The order of the flops on each chain is written by
 the flow at each build, so test patterns are generated from the hand-off
 netlist of the same build.
 
@@ -185,9 +187,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the routed database under
-``build/handoff``. The target and its scripts are being written, and none of
-the views below has been built from a routed database yet, so every figure
-of this section is pending.
+``build/handoff``. Run ``handoff-release-a`` built every view below from the
+signed-off layout of run ``release-a``, in a clean checkout of the release
+commit (``runs/model_check.rst``).
 
 ====================  =======================================================
 View                  Content
@@ -245,8 +247,8 @@ The SRAM views of the kit are typical only and carry no power, so these
 figures are estimates:
 
 - every setup and hold figure of a path that starts or ends at an SRAM, which
-  includes the window banks' write data, the worst setup paths of run
-  ``clean-a``,
+  includes the window banks' write data, the worst setup path of run
+  ``release-a``,
 - the SRAM clock-to-output time (218 ps before derates) and the 50 ps setup
   and hold of the SRAM inputs, which the timing models pass on,
 - the IR drop, which rests on the assumed SRAM powers,
@@ -255,18 +257,16 @@ figures are estimates:
 Known limitations
 =================
 
-- The block is not signed off. In run ``clean-a`` setup misses by 4.6 ps at SS
-  on two window-bank write-data endpoints, hold by up to 12.0 ps at FF on 26
-  endpoints (17 scan-in pins, 7 window-bank write-data pins and 2 data pins),
-  three data pins exceed the 150 ps slew limit, and the clock tree of
-  the AXI read slots exceeds the clock slew limit and spreads the AXI port
-  registers' clock arrival up to 80.5 ps from the mean (limit 50 ps).
-- The clock layers are not kept on the routed layout: in run ``clean-a``, 113
-  trunk and 64 leaf nets have wires off their layers.
+- The clock layers are not kept on the routed layout: in run ``release-a``,
+  1,548 wire shapes on 131 trunk and 49 leaf nets are off their layers
+  (trunk on M6-M7, leaves on M2-M5). The SoC's own routing is not affected,
+  since the abstract blocks M1 to M8 over the whole die.
+- Setup has +5.4 ps and hold +5.0 ps of margin inside the block at the
+  sign-off corners (run ``release-a``); the worst setup path ends at an SRAM
+  input, so it rests on the typical-only SRAM view.
 - Each output block is warped with its own vector (design review R11), so a
   part of an object that moves into blocks whose vector is zero is not drawn.
   The planned change is described in the specification under Known
   limitations.
 - After either reset a command can be refused with PSLVERR for a few
   ``pclk`` cycles (see Resets).
-- The hand-off views are pending.

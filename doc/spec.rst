@@ -642,34 +642,50 @@ The corner-turn memories, whose write data come straight from the slicer's
 staging row, keep the least hold slack. The forward window banks hold about 10 ps more hold
 slack than setup slack, so a later branch there would even the two sides.
 
-Tree figures of run close-a
----------------------------
+Tree figures of runs close-a and release-a
+------------------------------------------
 
 The arrivals are the tree stage's, from the ``clk`` port to the clock pins on
 placement parasitics at SS (``make report-tree``); the rest are from the
-routed layout.
+routed layout. The tree of ``release-a`` was built in run ``close-b`` (the
+same tree stage, with leaf nets split for span and chains in tree order);
+the repair, repeater and hold stages of ``close-c`` to ``close-e`` changed it
+on the routed wires.
 
-==========================================  =====================================
-Figure                                      Run ``close-a``
-==========================================  =====================================
-Clock buffers                               2,197 at the tree stage, 591 of them
-                                            delay cells of the last balance
-Clock gates on ``clk``                      136
-Arrival at the clk registers, SS            395.9 to 456.7 ps (60.8 ps spread;
-                                            154.6 ps before the balance)
-Arrival at the SRAM clock pins, SS          336.0 to 428.6 ps
-Arrival at the ``pclk`` registers, SS       185.7 to 208.0 ps
-Port registers' arrival from the mean       within 50 ps at every corner
-                                            (sign-off)
-Hold buffers                                1,720 at the tree stage, 2,179 in all
-Clock nets, routed                          1,176 trunk (111 into clock gates),
-                                            1,271 leaf
-Clock wire                                  14,632.8 um trunk on M6-M7,
-                                            30,161.2 um leaf on M2-M5
-Shapes off their layers                     1,253 on 125 trunk and 49 leaf nets
-Worst clock pin slew, routed                123.6 ps at SS, 118.5 ps at TT
-                                            (4 pins of one leaf net)
-==========================================  =====================================
+==========================================  ======================  ======================
+Figure                                      Run ``close-a``         Run ``release-a``
+==========================================  ======================  ======================
+Clock buffers at the tree stage             2,197, 591 of them      2,333
+                                            delay cells of the
+                                            last balance
+Clock gates on ``clk``                      136                     136
+Arrival at the clk registers, SS (tree      395.9 to 456.7 ps       64.3 ps spread
+stage)                                      (60.8 ps spread;        (``close-b``)
+                                            154.6 ps before the
+                                            balance)
+Mean clock arrival at the port              n/a                     clk 355.9 / 258.8 /
+registers, SS / TT / FF (sign-off)                                  211.1 ps, pclk 178.4 /
+                                                                    127.2 / 102.6 ps
+Port registers' arrival from the mean       within 50 ps at every   32.7 ps clk, 10.8 ps
+(sign-off, SS)                              corner                  pclk
+Clock skew (sign-off's figure)              n/a                     78.2 ps
+Hold buffers                                1,720 at the tree       1,790 at the tree
+                                            stage, 2,179 in all     stage, 2,438 after
+                                                                    global route, 124 in
+                                                                    the repair stage, 7 in
+                                                                    the hold stage
+Clock nets, routed                          1,176 trunk (111 into   1,295 trunk (113 into
+                                            clock gates), 1,271     clock gates), 1,289
+                                            leaf                    leaf
+Clock wire                                  14,632.8 um trunk on    14,993.5 um trunk on
+                                            M6-M7, 30,161.2 um      M6-M7, 30,490.8 um
+                                            leaf on M2-M5           leaf on M2-M5
+Shapes off their layers                     1,253 on 125 trunk and  1,548 on 131 trunk and
+                                            49 leaf nets            49 leaf nets
+Worst register clock pin slew, routed       118.5 ps at TT (4 pins  54.7 ps at TT
+                                            of one leaf net)        (sign-off)
+Worst clock tree pin slew, routed           123.6 ps at SS          67.0 ps at SS
+==========================================  ======================  ======================
 
 Two limits were not met by this tree. One leaf net of the window entry
 registers drives ten flops spread over 112 um, which gave four clock pins
@@ -678,8 +694,12 @@ every leaf net whose loads span more than 60 um; on the routed layout of run
 ``close-c`` one register clock pin was left at 67.8 ps at TT (a register 81
 um from the rest of its split net), and in run ``close-d`` a repeater half
 way along that wire took it to 29.9 ps at SS. The detailed router leaves the
-corrected guides on many clock nets (1,528 shapes off their layers on 131
-trunk and 48 leaf nets in ``close-c``), so the layer rule is not yet held.
+corrected guides on many clock nets (1,548 shapes off their layers on 131
+trunk and 49 leaf nets in ``release-a``), so the layer rule is not yet held.
+The repeater made its register's clock 29.2 ps later at FF and cost hold
+there (-3.1 ps in ``close-d``); the hold stage after it repaired the 8
+endpoints under its 5 ps margin, that register's D and SI among them, with 7
+hold buffers, and ``release-a`` meets hold by +5.0 ps at FF.
 
 Timing budget
 =============

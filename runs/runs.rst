@@ -77,6 +77,8 @@ close-c       3      repair, routed      +5.4      0         +3.8       0       
 close-c       3      sign-off            +5.4      0         +3.8       n/a       0     12,858       ``close_c.rst``
 close-d       3      clock repeater      n/a       n/a       -3.1       0         0     n/a          ``close_d.rst``
 close-d       3      sign-off            +5.4      0         -3.1       n/a       0     12,858       ``close_d.rst``
+close-e       3      hold stage          +5.4      0         +5.0       0         0     n/a          ``close_e.rst``
+release-a     3      sign-off            +5.4      0         +5.0       n/a       0     12,859       ``release_a.rst``
 ============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -150,3 +152,11 @@ Run ``close-d`` is ``make signoff`` from commit ``1d2a684`` in the same
 cache, which starts at the clock repeater stage; its stage row gives the
 hold at the register behind the repeater on the stage's database with the
 flow's extraction, and the router's final count.
+Run ``close-e`` is ``make signoff`` from commit ``bd3794c`` in the same
+cache, which starts at the hold stage after the repeater; its row gives the
+slacks of that stage's hold repair on the repeater stage's extraction (new
+nets estimated) and the last routing session's count. Its sign-off was
+stopped after the slack check, whose only failure was the stale hold row.
+Run ``release-a`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit ``3ceca6d``, whose build folder was the same cache: no
+stage was rebuilt, and its row is the recorded sign-off (SIGNOFF PASS).

@@ -1,7 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/leaf_guides.tcl
 source [file dirname [info script]]/clock_leaves.tcl
-source [file dirname [info script]]/eco_common.tcl
 
 # Clock repeaters on the repaired, routed database
 # A register clock pin whose slew at SS on the extracted wires is over

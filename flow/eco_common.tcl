@@ -1,4 +1,5 @@
-# Shared by the repair stage's two sessions (flow/eco.tcl, flow/eco_route.tcl)
+# Shared by the repair and hold stages' sessions and their report
+# (flow/eco.tcl, flow/eco_hold.tcl, flow/report_eco.tcl)
 
 proc report_misses {label} {
   puts "eco: $label"
@@ -14,13 +15,3 @@ proc report_misses {label} {
   }
 }
 
-# Extraction after the database is written: the extractor re-encodes the
-# wires that it reads (see flow/eco.tcl).
-proc extract_routed {} {
-  global platform
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/eco_common.tcl
 
 # Repair stage, routing session
 # First session (ECO_CONTINUE unset): reads the repaired database with its
@@ -181,7 +180,5 @@ if {$failures > 0} {
   exit 1
 }
 write_stage 5_3_eco
-
-# The database is written, so the extractor may rewrite the wires now.
-extract_routed
-report_misses "after repair"
+# Routed slacks come from the stage's own extraction in a later session
+# (flow/report_eco.tcl): the extractor does not annotate this session's timer.

@@ -3,9 +3,6 @@ source [file dirname [info script]]/eco_common.tcl
 
 # Slacks of the repaired, routed database on its own extraction
 # (5_3_eco.spef, flow/extract.tcl), at the corners the repair stage uses.
-# The routing session's closing lines ("eco: after repair") time the
-# database right after extract_parasitics, which does not annotate the
-# timer, so those lines show the wires without parasitics; these do not.
 load_stage $flow_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_mode_sdc func

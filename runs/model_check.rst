@@ -136,6 +136,24 @@ scan       early clock-to-output  +52.9        +1.3        late arrival only
 The APB and irq clock-to-output figures before were taken with the slews per
 port, the early figures with the writer's clock-to-output fixed.
 
+Views of the signed-off layout: run handoff-release-a
+-----------------------------------------------------
+
+Run ``handoff-release-a`` is ``make -j2 handoff`` in the clean checkout of
+commit ``3ceca6d`` that made run ``release-a`` (``release_a.rst``), with an
+empty ``build/handoff`` and the same build cache, so the views are those of
+the signed-off layout. Every view of the list was built and every check of
+the views passed. ``make model-check-handoff`` at SS then put every group
+within 5 ps: AXI read setup, for one, read 2.5 ps flat and 1.7 ps in the
+model. The single ports furthest apart were both ``m_axi_rdata[109]``,
+setup +7.2 ps and hold -8.7 ps, a pin joined by a long net inside the
+block, as ``scan_out[29]`` was above. The whole table, the FF comparison
+and the two checks on damaged copies (``make model-check-handoff-broken``
+and ``make handoff-broken``) were in the run's log and build folder when the
+build host was shut down; they were lost with it, and this record holds
+only the figures above. A new table waits for a layout rebuilt from an
+empty build folder.
+
 Not checked
 -----------
 

@@ -8,78 +8,80 @@ The SRAM views are typical only, so every path through an SRAM is an estimate.
 Overflow is the global placer's routing overflow estimate up to placement, and the global router's total overflow from then on. Cells are the
 standard-cell area without taps.
 
-============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
-Run           LANES  Stage               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Cells (um2)  Record
-============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
-synth-l4      4      synthesis           n/a       n/a       n/a        n/a       n/a   12,066       ``synth_lanes.rst``
-synth-l3      3      synthesis           n/a       n/a       n/a        n/a       n/a   11,009       ``synth_lanes.rst``
-gp-l4-a       4      global placement    stopped   stopped   n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
-gp-l4-b       4      global placement    +118      0         n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
-place-l3-a    3      detailed placement  -9.8      -66       -17.8      n/a       n/a   12,892       none (earlier scripts)
-ci-l3         3      global placement    +84       0         n/a        3.56      n/a   11,902       ``ci_checks.rst``
-place-l3      3      detailed placement  +81       0         -16.6      n/a       n/a   11,909       ``place_lanes3.rst``
-cts-l3-a      3      clock tree          stopped   stopped   -134.6     n/a       n/a   n/a          ``cts_lanes3.rst``
-cts-l3        3      clock tree          +3.1      0         -4.2       n/a       n/a   n/a          ``cts_lanes3.rst``
-grt-l3-a      3      global route        stopped   stopped   n/a        461       n/a   n/a          ``route_lanes3.rst``
-grt-l3-b      3      global route        stopped   stopped   n/a        n/a       n/a   n/a          ``route_lanes3.rst``
-grt-l3        3      global route        +1.5      0         +3.9       0         n/a   n/a          ``route_lanes3.rst``
-drt-l3-a      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
-drt-l3-b      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
-drt-l3-c      3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
-drt-l3-d      3      detailed route      stopped   stopped   n/a        n/a       n/a   n/a          ``route_lanes3.rst``
-signoff-grt   3      sign-off            error     error     error      n/a       n/a   13,150       ``signoff_grt.rst``
-synth-l3-b    3      synthesis           n/a       n/a       n/a        n/a       n/a   10,541       ``rtl_check.rst``
-rtl-fp        3      RTL comparison      n/a       n/a       n/a        n/a       n/a   n/a          ``rtl_check.rst``
-rtl-fp2       3      RTL comparison      n/a       n/a       n/a        n/a       n/a   n/a          ``rtl_check.rst``
-place-l3-b    3      detailed placement  +79.5     0         -17.0      n/a       n/a   11,954       ``cts_lanes3.rst``
-cts-l3-b      3      clock tree          +10.4     0         +1.5       n/a       n/a   n/a          ``cts_lanes3.rst``
-grt-l3-c      3      global route        +0.7      0         +5.0       0         n/a   n/a          ``route_lanes3.rst``
-drt-l3-e      3      detailed route      n/a       n/a       n/a        n/a       12    n/a          ``route_lanes3.rst``
-signoff-drt   3      sign-off            -17.6     -154.6    -5.7       n/a       12    n/a          ``signoff_drt.rst``
-eco-l3-a      3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``signoff_drt.rst``
-eco-l3-b      3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``signoff_drt.rst``
-grt-fix-a     3      global route copy   n/a       n/a       n/a        n/a       n/a   n/a          ``signoff_drt.rst``
-clean-a       3      detailed placement  +23.6     0         -17.6      n/a       n/a   11,936       ``clean_a.rst``
-clean-a       3      clock tree          -0.3      -0.7      -1.4       n/a       n/a   n/a          ``clean_a.rst``
-clean-a       3      global route        +5.3      0         -4.4       0         n/a   n/a          ``clean_a.rst``
-clean-a       3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``clean_a.rst``
-clean-a       3      sign-off            -4.6      -5.5      -12.0      n/a       0     13,337       ``clean_a.rst``
-grt-l3-d      3      global route        +17.4     0         +0.7       0         n/a   n/a          ``clean_a.rst``
-eco-a         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``clean_a.rst``
-tree-a        3      clock tree          -0.1      -0.1      -1.6       n/a       n/a   n/a          ``tree_balance.rst``
-tree-b        3      clock tree          +1.8      0         -1.8       n/a       n/a   n/a          ``tree_balance.rst``
-tree-c        3      clock tree          +4.3      0         +1.3       n/a       n/a   n/a          ``tree_balance.rst``
-tree-d        3      clock tree          +2.9      0         +0.7       n/a       n/a   n/a          ``tree_balance.rst``
-tree-e        3      clock tree          stopped   stopped   n/a        n/a       n/a   n/a          ``tree_balance.rst``
-tree-f        3      clock tree          +11.5     0         +2.7       n/a       n/a   n/a          ``tree_balance.rst``
-tree-g        3      clock tree          +5.3      0         +1.9       n/a       n/a   n/a          ``tree_balance.rst``
-eco-b         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
-eco-c         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
-close-a       3      clock tree          +3.6      0         +2.8       n/a       n/a   n/a          ``tree_balance.rst``
-close-a       3      global route        +9.6      0         +5.0       0         n/a   n/a          ``close_a.rst``
-close-a       3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``close_a.rst``
-close-a       3      sign-off            +1.1      0         +0.4       n/a       0     12,798       ``close_a.rst``
-eco-d         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
-eco-e         3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
-eco-f         3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
-close-b       3      clock tree          +3.7      0         +2.8       n/a       n/a   n/a          ``close_b.rst``
-close-b       3      global route        -3.2      -3.2      -5.7       0         n/a   n/a          ``close_b.rst``
-eco-g         3      repair, routed      stopped   stopped   -3.0       n/a       n/a   n/a          ``close_b.rst``
-clkfirst-a    3      clock route only    stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
-close-b       3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``close_b.rst``
-close-b       3      repair, routed      -10.6     n/a       -13.1      n/a       1     n/a          ``close_b.rst``
-close-b       3      sign-off            -10.6     -73.0     -11.5      n/a       1     12,848       ``close_b.rst``
-eco-h         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
-eco-h2        3      repair, routed      ended     ended     n/a        n/a       1     n/a          ``close_b.rst``
-eco-t         3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_c.rst``
-eco-r         3      repair only         -10.6     n/a       -13.1      0         n/a   n/a          ``close_c.rst``
-close-c       3      repair, routed      +5.4      0         +3.8       0         0     n/a          ``close_c.rst``
-close-c       3      sign-off            +5.4      0         +3.8       n/a       0     12,858       ``close_c.rst``
-close-d       3      clock repeater      n/a       n/a       -3.1       0         0     n/a          ``close_d.rst``
-close-d       3      sign-off            +5.4      0         -3.1       n/a       0     12,858       ``close_d.rst``
-close-e       3      hold stage          +5.4      0         +5.0       0         0     n/a          ``close_e.rst``
-release-a     3      sign-off            +5.4      0         +5.0       n/a       0     12,859       ``release_a.rst``
-============  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
+==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
+Run                 LANES  Stage               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Cells (um2)  Record
+==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
+synth-l4            4      synthesis           n/a       n/a       n/a        n/a       n/a   12,066       ``synth_lanes.rst``
+synth-l3            3      synthesis           n/a       n/a       n/a        n/a       n/a   11,009       ``synth_lanes.rst``
+gp-l4-a             4      global placement    stopped   stopped   n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
+gp-l4-b             4      global placement    +118      0         n/a        n/a       n/a   n/a          ``scan_enable_tree.rst``
+place-l3-a          3      detailed placement  -9.8      -66       -17.8      n/a       n/a   12,892       none (earlier scripts)
+ci-l3               3      global placement    +84       0         n/a        3.56      n/a   11,902       ``ci_checks.rst``
+place-l3            3      detailed placement  +81       0         -16.6      n/a       n/a   11,909       ``place_lanes3.rst``
+cts-l3-a            3      clock tree          stopped   stopped   -134.6     n/a       n/a   n/a          ``cts_lanes3.rst``
+cts-l3              3      clock tree          +3.1      0         -4.2       n/a       n/a   n/a          ``cts_lanes3.rst``
+grt-l3-a            3      global route        stopped   stopped   n/a        461       n/a   n/a          ``route_lanes3.rst``
+grt-l3-b            3      global route        stopped   stopped   n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+grt-l3              3      global route        +1.5      0         +3.9       0         n/a   n/a          ``route_lanes3.rst``
+drt-l3-a            3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+drt-l3-b            3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+drt-l3-c            3      detailed route      failed    failed    n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+drt-l3-d            3      detailed route      stopped   stopped   n/a        n/a       n/a   n/a          ``route_lanes3.rst``
+signoff-grt         3      sign-off            error     error     error      n/a       n/a   13,150       ``signoff_grt.rst``
+synth-l3-b          3      synthesis           n/a       n/a       n/a        n/a       n/a   10,541       ``rtl_check.rst``
+rtl-fp              3      RTL comparison      n/a       n/a       n/a        n/a       n/a   n/a          ``rtl_check.rst``
+rtl-fp2             3      RTL comparison      n/a       n/a       n/a        n/a       n/a   n/a          ``rtl_check.rst``
+place-l3-b          3      detailed placement  +79.5     0         -17.0      n/a       n/a   11,954       ``cts_lanes3.rst``
+cts-l3-b            3      clock tree          +10.4     0         +1.5       n/a       n/a   n/a          ``cts_lanes3.rst``
+grt-l3-c            3      global route        +0.7      0         +5.0       0         n/a   n/a          ``route_lanes3.rst``
+drt-l3-e            3      detailed route      n/a       n/a       n/a        n/a       12    n/a          ``route_lanes3.rst``
+signoff-drt         3      sign-off            -17.6     -154.6    -5.7       n/a       12    n/a          ``signoff_drt.rst``
+eco-l3-a            3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``signoff_drt.rst``
+eco-l3-b            3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``signoff_drt.rst``
+grt-fix-a           3      global route copy   n/a       n/a       n/a        n/a       n/a   n/a          ``signoff_drt.rst``
+clean-a             3      detailed placement  +23.6     0         -17.6      n/a       n/a   11,936       ``clean_a.rst``
+clean-a             3      clock tree          -0.3      -0.7      -1.4       n/a       n/a   n/a          ``clean_a.rst``
+clean-a             3      global route        +5.3      0         -4.4       0         n/a   n/a          ``clean_a.rst``
+clean-a             3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``clean_a.rst``
+clean-a             3      sign-off            -4.6      -5.5      -12.0      n/a       0     13,337       ``clean_a.rst``
+grt-l3-d            3      global route        +17.4     0         +0.7       0         n/a   n/a          ``clean_a.rst``
+eco-a               3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``clean_a.rst``
+tree-a              3      clock tree          -0.1      -0.1      -1.6       n/a       n/a   n/a          ``tree_balance.rst``
+tree-b              3      clock tree          +1.8      0         -1.8       n/a       n/a   n/a          ``tree_balance.rst``
+tree-c              3      clock tree          +4.3      0         +1.3       n/a       n/a   n/a          ``tree_balance.rst``
+tree-d              3      clock tree          +2.9      0         +0.7       n/a       n/a   n/a          ``tree_balance.rst``
+tree-e              3      clock tree          stopped   stopped   n/a        n/a       n/a   n/a          ``tree_balance.rst``
+tree-f              3      clock tree          +11.5     0         +2.7       n/a       n/a   n/a          ``tree_balance.rst``
+tree-g              3      clock tree          +5.3      0         +1.9       n/a       n/a   n/a          ``tree_balance.rst``
+eco-b               3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
+eco-c               3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
+close-a             3      clock tree          +3.6      0         +2.8       n/a       n/a   n/a          ``tree_balance.rst``
+close-a             3      global route        +9.6      0         +5.0       0         n/a   n/a          ``close_a.rst``
+close-a             3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``close_a.rst``
+close-a             3      sign-off            +1.1      0         +0.4       n/a       0     12,798       ``close_a.rst``
+eco-d               3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_a.rst``
+eco-e               3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
+eco-f               3      repair, routed      failed    failed    -3.0       n/a       n/a   n/a          ``close_a.rst``
+close-b             3      clock tree          +3.7      0         +2.8       n/a       n/a   n/a          ``close_b.rst``
+close-b             3      global route        -3.2      -3.2      -5.7       0         n/a   n/a          ``close_b.rst``
+eco-g               3      repair, routed      stopped   stopped   -3.0       n/a       n/a   n/a          ``close_b.rst``
+clkfirst-a          3      clock route only    stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
+close-b             3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``close_b.rst``
+close-b             3      repair, routed      -10.6     n/a       -13.1      n/a       1     n/a          ``close_b.rst``
+close-b             3      sign-off            -10.6     -73.0     -11.5      n/a       1     12,848       ``close_b.rst``
+eco-h               3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_b.rst``
+eco-h2              3      repair, routed      ended     ended     n/a        n/a       1     n/a          ``close_b.rst``
+eco-t               3      repair, routed      stopped   stopped   n/a        n/a       n/a   n/a          ``close_c.rst``
+eco-r               3      repair only         -10.6     n/a       -13.1      0         n/a   n/a          ``close_c.rst``
+close-c             3      repair, routed      +5.4      0         +3.8       0         0     n/a          ``close_c.rst``
+close-c             3      sign-off            +5.4      0         +3.8       n/a       0     12,858       ``close_c.rst``
+close-d             3      clock repeater      n/a       n/a       -3.1       0         0     n/a          ``close_d.rst``
+close-d             3      sign-off            +5.4      0         -3.1       n/a       0     12,858       ``close_d.rst``
+close-e             3      hold stage          +5.4      0         +5.0       0         0     n/a          ``close_e.rst``
+release-a           3      sign-off            +5.4      0         +5.0       n/a       0     12,859       ``release_a.rst``
+handoff-release-a   3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
+release-b           3      release sign-off    stopped   stopped   stopped    n/a       n/a   n/a          none (host shut down)
+==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
 scripts as they stood before the scan-enable tree and the 3:2 die. Its worst
@@ -160,3 +162,9 @@ stopped after the slack check, whose only failure was the stale hold row.
 Run ``release-a`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean
 checkout of commit ``3ceca6d``, whose build folder was the same cache: no
 stage was rebuilt, and its row is the recorded sign-off (SIGNOFF PASS).
+Run ``handoff-release-a`` is ``make -j2
+handoff`` and the model check on the layout of ``release-a``, in the same
+clean checkout. Run ``release-b`` is ``signoff run signoff/mce.toml
+--release`` in a clean checkout of ``87cf6e3`` on the same layout; every
+check it had reached had passed, through the power check at 1,408 s, when
+the build host was shut down, and its verdict was lost with the host.

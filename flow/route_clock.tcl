@@ -8,14 +8,13 @@ source [file dirname [info script]]/leaf_guides.tcl
 # (run close-b: 1,344 shapes on 130 trunk and 44 leaf nets), though the
 # guides were on the right layers. Here the clock nets are routed alone,
 # while every track is free, on guides moved to their layers; the signal
-# route (flow/route_detail.tcl) then keeps their wires, since the router
-# moves no wire of a net that has wires and no guides.
+# route (flow/route_detail.tcl) then holds their wires as obstructions.
 #
-# Every other net is marked special for this session and loses its guides:
-# the router reads the guides of special nets too (DRT-0218), and an
-# unrouted net that is not special needs guides. A special net's pins stay
-# obstructions, so the clock wires keep clear of them. The signal nets take
-# their guides back from the global route (flow/copy_guides.tcl).
+# Every other net loses its guides for this session, and the router routes
+# no net without guides; its pins stay obstructions, so the clock wires keep
+# clear of them. (Marking those nets special as well, as run clkfirst-a did,
+# stopped a trial on a small block with DRT-0300.) The signal nets take their
+# guides back from the global route (flow/copy_guides.tcl).
 load_stage $flow_dir/5_1_grt.odb
 set ::clock_tree_built 1
 read_mode_sdc func
@@ -43,7 +42,6 @@ foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  $net setSpecial
   lappend held $net
 }
 puts "route_clock: [dict size $clock] clock nets to route, [llength $held] other nets held back"
@@ -63,9 +61,6 @@ dict for {name type} $clock {
   if {[[$block findNet $name] getWire] eq "NULL"} {
     incr unrouted
   }
-}
-foreach net $held {
-  $net clearSpecial
 }
 check {$violations == 0} "the clock nets route with no violations ($violations)"
 check {$unrouted == 0} "every clock net has wires ($unrouted without)"

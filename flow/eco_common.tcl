@@ -1,5 +1,6 @@
-# Shared by the repair and hold stages' sessions and their report
-# (flow/eco.tcl, flow/eco_hold.tcl, flow/report_eco.tcl)
+# Shared by the routing, repair and hold stages' sessions and their report
+# (flow/route_clock.tcl, flow/route_detail.tcl, flow/eco.tcl,
+# flow/eco_route.tcl, flow/eco_hold.tcl, flow/report_eco.tcl)
 
 proc report_misses {label} {
   puts "eco: $label"
@@ -15,3 +16,14 @@ proc report_misses {label} {
   }
 }
 
+
+# The router's violations left in its report (-output_drc); -1 without one.
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return -1
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}

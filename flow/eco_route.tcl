@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # Repair stage, routing session
 # First session (ECO_CONTINUE unset): reads the repaired database with its
@@ -162,12 +163,7 @@ set_routing_layers -signal M2-M7
 file delete -force $flow_dir/reports/5_3_eco_drc.rpt
 detailed_route -droute_end_iter 24 -verbose 1 \
   -output_drc $flow_dir/reports/5_3_eco_drc.rpt
-set violations -1
-if {[file exists $flow_dir/reports/5_3_eco_drc.rpt]} {
-  set stream [open $flow_dir/reports/5_3_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
+set violations [router_violations $flow_dir/reports/5_3_eco_drc.rpt]
 check {$violations == 0} "the router ends with no violations ($violations)"
 check {![catch {check_placement -verbose}]} "placement is legal after the repair"
 if {$failures > 0} {

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/leaf_guides.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # Clock nets routed first (stage 5_2_clock)
 # The specification keeps the clock trunk on M6-M7 and the leaf nets on
@@ -50,12 +51,7 @@ file delete -force $flow_dir/reports/5_2_clock_drc.rpt
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $flow_dir/reports/5_2_clock_drc.rpt
 
-set violations -1
-if {[file exists $flow_dir/reports/5_2_clock_drc.rpt]} {
-  set stream [open $flow_dir/reports/5_2_clock_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
+set violations [router_violations $flow_dir/reports/5_2_clock_drc.rpt]
 set unrouted 0
 dict for {name type} $clock {
   if {[[$block findNet $name] getWire] eq "NULL"} {

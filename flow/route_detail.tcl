@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # Signal route (stage 5_2_route), after the clock nets (flow/route_clock.tcl)
 # The database is the clock route's, with the signal nets' guides copied
@@ -112,6 +113,7 @@ detailed_route \
   -output_drc $flow_dir/reports/5_2_route_drc.rpt \
   -output_maze $flow_dir/logs/5_2_maze.log
 
+puts "route_detail: [router_violations $flow_dir/reports/5_2_route_drc.rpt] violations left by the router"
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }

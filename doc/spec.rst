@@ -605,15 +605,7 @@ to these layers, so the guides are corrected before detailed routing
 (``flow/leaf_guides.tcl``): guides of leaf nets on M6 or M7 are moved two
 layers down (M6 to M4, M7 to M5), and guides of trunk nets on M2 to M5 that
 join no pin are moved up to the trunk layer of their direction, with stacked
-guides where they met a guide that stays. The detailed route then runs in
-two stages: the clock nets alone on those guides, with every signal net held
-back (``flow/route_clock.tcl``), and then the signal nets, with the clock
-wires taken off their nets and standing as obstructions, grown on M6-M7 by
-the extra spacing of the tree's non-default rule (``flow/route_detail.tcl``).
-The router would otherwise route the clock nets again: on a small trial
-block it changed every clock net routed first, with or without guides, and
-moved some onto other layers. The clock wires are attached to their nets
-again unchanged after the signal route.
+guides where they met a guide that stays.
 
 SRAM clock branches
 -------------------

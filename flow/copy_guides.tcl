@@ -1,19 +1,16 @@
 source [file dirname [info script]]/common.tcl
 
-# Guides copied to every net that has none, with their flags
-# Signal route (5_2_route): the clock route (flow/route_clock.tcl) took the
-# guides of every signal net, which take them back from the global route.
-# Hold stage (5_5_repair): a database that the repair stage's routing
-# sessions wrote keeps guides only on the nets those sessions routed
-# (flow/eco_route.tcl removes the others). The repair stage (flow/eco.tcl)
-# starts an incremental global route, which needs the routes of the whole
-# block, so every other net takes its guides from the database that the
-# repair stage's edit wrote.
-# Each guide keeps its flags: without its pin flag (isConnectedToTerm), the
-# resizer's global route tree of a copied net misses the pin (RSZ-0074 on
-# the first try of the hold stage, which copied from the repeater stage's
-# database, where flow/eco_clock.tcl had copied the guides without their
-# flags). Wires and placement are not changed.
+# Input of the second repair stage (5_5_repair)
+# A database that the repair stage's routing sessions wrote keeps guides only
+# on the nets those sessions routed (flow/eco_route.tcl removes the others).
+# The repair stage (flow/eco.tcl) starts an incremental global route, which
+# needs the routes of the whole block, so every other net takes its guides
+# from the database that the repair stage's edit wrote, with the guide's
+# flags: without its pin flag (isConnectedToTerm), the resizer's global
+# route tree of a copied net misses the pin (RSZ-0074 on the first try of
+# this stage, which copied from the repeater stage's database, where
+# flow/eco_clock.tcl had copied the guides without their flags). Wires and
+# placement are not changed.
 #   GUIDES_DB    routed database (read)
 #   GUIDES_FROM  database whose guides are copied (read)
 #   GUIDES_OUT   database written

@@ -1,6 +1,5 @@
-# Shared by the routing, repair and hold stages' sessions and their report
-# (flow/route_clock.tcl, flow/route_detail.tcl, flow/eco.tcl,
-# flow/eco_route.tcl, flow/eco_hold.tcl, flow/report_eco.tcl)
+# Shared by the repair and hold stages' sessions and their report
+# (flow/eco.tcl, flow/eco_route.tcl, flow/eco_hold.tcl, flow/report_eco.tcl)
 
 proc report_misses {label} {
   puts "eco: $label"

@@ -38,8 +38,7 @@ INPUTS_3_place := $(COMMON_TCL) flow/place_detail.tcl flow/report_place.tcl
 INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl
 INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
-INPUTS_5_2_clock := $(COMMON_TCL) flow/route_clock.tcl flow/leaf_guides.tcl flow/eco_common.tcl
-INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/copy_guides.tcl flow/eco_common.tcl
+INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py flow/leaf_guides.tcl
 INPUTS_5_4_clock := $(COMMON_TCL) flow/eco_clock.tcl flow/clock_leaves.tcl flow/leaf_guides.tcl \
@@ -122,13 +121,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(call digest,4_cts) | libs
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call digest,5_1_grt) | libs
 	$(call run_stage,flow/route_global.tcl,5_1_grt)
 
-# detailed route: the clock nets alone first, on their layers, then the
-# signal nets around their wires with the guides of the global route
-$(FLOW_DIR)/5_2_clock.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_clock) | libs
-	$(call run_stage,flow/route_clock.tcl,5_2_clock)
-
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_clock.odb $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
-	$(call run_stage,flow/copy_guides.tcl,5_2_guides,GUIDES_DB=$(FLOW_DIR)/5_2_clock.odb GUIDES_FROM=$(FLOW_DIR)/5_1_grt.odb GUIDES_OUT=$(FLOW_DIR)/5_2_clock_guided.odb)
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
 	$(call run_stage,flow/route_detail.tcl,5_2_route)
 
 # repair on the routed wires, then fill

@@ -263,7 +263,10 @@ Known limitations
   since the abstract blocks M1 to M8 over the whole die.
 - Setup has +5.4 ps and hold +5.0 ps of margin inside the block at the
   sign-off corners (run ``release-a``); the worst setup path ends at an SRAM
-  input, so it rests on the typical-only SRAM view.
+  input, so it rests on the typical-only SRAM view. Flat timing of the SoC
+  with the block's netlist and parasitics can read hold inside the block a
+  few picoseconds worse than the block's own sign-off does, against that
+  5.0 ps; where the SoC times the block flat, check hold there at FF.
 - Each output block is warped with its own vector (design review R11), so a
   part of an object that moves into blocks whose vector is zero is not drawn.
   The planned change is described in the specification under Known

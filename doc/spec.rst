@@ -695,7 +695,10 @@ every leaf net whose loads span more than 60 um; on the routed layout of run
 um from the rest of its split net), and in run ``close-d`` a repeater half
 way along that wire took it to 29.9 ps at SS. The detailed router leaves the
 corrected guides on many clock nets (1,548 shapes off their layers on 131
-trunk and 49 leaf nets in ``release-a``), so the layer rule is not yet held.
+trunk and 49 leaf nets in ``release-a``), so the layer rule is not held.
+Routed alone on free tracks before the signal nets, the clock nets still
+left 1,127 shapes off their layers (run ``rebuild-a``), and the signal
+route around those wires, held fixed, did not close.
 The repeater made its register's clock 29.2 ps later at FF and cost hold
 there (-3.1 ps in ``close-d``); the hold stage after it repaired the 8
 endpoints under its 5 ps margin, that register's D and SI among them, with 7

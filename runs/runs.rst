@@ -81,6 +81,11 @@ close-e             3      hold stage          +5.4      0         +5.0       0 
 release-a           3      sign-off            +5.4      0         +5.0       n/a       0     12,859       ``release_a.rst``
 handoff-release-a   3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
 release-b           3      release sign-off    stopped   stopped   stopped    n/a       n/a   n/a          none (host shut down)
+rebuild-a           3      detailed placement  +23.6     0         -17.6      n/a       n/a   11,936       ``rebuild_a.rst``
+rebuild-a           3      clock tree          +3.7      0         +2.8       n/a       n/a   n/a          ``rebuild_a.rst``
+rebuild-a           3      global route        +3.0      0         -0.9       0         n/a   n/a          ``rebuild_a.rst``
+rebuild-a           3      clock route only    n/a       n/a       n/a        n/a       0     n/a          ``rebuild_a.rst``
+rebuild-a           3      signal route, held  stopped   stopped   n/a        n/a       560   n/a          ``rebuild_a.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -168,3 +173,10 @@ clean checkout. Run ``release-b`` is ``signoff run signoff/mce.toml
 --release`` in a clean checkout of ``87cf6e3`` on the same layout; every
 check it had reached had passed, through the power check at 1,408 s, when
 the build host was shut down, and its verdict was lost with the host.
+Run ``rebuild-a`` is ``make NUM_CORES=12`` from an empty build folder on a
+replaced build host, through the clock-first detailed route of commit
+``e0454e3``, whose signal route was stopped at 560 router violations, and
+on from the global route with the release's detailed route (commit
+``0730ba2``). Run ``ci-f`` is ``bash .ci/run`` in a clean clone of commit
+``e0454e3`` with an empty home folder, at the lowest priority beside
+``rebuild-a``'s signal route: it passed in 26 min 02 s.

@@ -107,3 +107,29 @@ open in the pending list with the released figure and this cause.
 One detailed route
 ------------------
 
+From the same global route, the release's one-session detailed route
+(commit ``0730ba2``) ended clean after six passes (30,693, 5,135, 3,361,
+115, 2 and 0 violations), in 47 minutes at a peak of 32.4 GB, with
+713,721 um of wire and 990,742 vias. The layer check on its database::
+
+  trunk: 15508.2 um on M6-M7, 1599.7 um of pin access below
+  leaf: 30709.2 um on M2-M5, 0.0 um of pin access on M1
+  FAIL: clock trunk on M6-M7 and leaf nets on M2-M5, apart from pin access (1467 shapes, on 139 trunk and 48 leaf nets)
+
+So the clock nets routed alone left 340 fewer shapes off their layers
+(1,127 against 1,467) on the same global route, not none.
+
+The repair stage then read the route's extraction::
+
+  eco: before repair max/slow worst slack -21.4 ps at u_est.u_window.g_bank[7].u_fwd.u_macro/wd_in[45]
+  eco: before repair min/fast worst slack -11.7 ps at u_est.u_window.g_entry[1].field_q[2]$_DFF_P_/D
+  eco: before repair min/slow worst slack 10.3 ps at u_est.u_vsel.threshold[0]$_DFF_P_/SI
+  eco: 200 cells added, 24 resized or moved, 0 removed
+  eco: wires of 2777 nets removed
+  pass: the incremental global route has no overflow
+
+Its sizing of the clock drivers left the worst clock load at 106.1 ps at SS
+on the routed parasitics, where ``close-c``'s had left 96.2 ps; the clock
+repeater stage and the clock slew check come after it. The edit took 251 s
+and wrote its database at 22:37; its routing sessions, 2,978 nets, were
+running when this record was written.

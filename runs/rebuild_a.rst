@@ -130,6 +130,24 @@ The repair stage then read the route's extraction::
 
 Its sizing of the clock drivers left the worst clock load at 106.1 ps at SS
 on the routed parasitics, where ``close-c``'s had left 96.2 ps; the clock
-repeater stage and the clock slew check come after it. The edit took 251 s
-and wrote its database at 22:37; its routing sessions, 2,978 nets, were
-running when this record was written.
+repeater stage and the clock slew check come after it. The edit took 251 s.
+Its routing sessions (``flow/eco_route.py``), at 12 threads:
+
+=======  ==========================  ===========  ===========================
+Session  Start                       Time         End
+=======  ==========================  ===========  ===========================
+1        repaired database, 2,978    28 min       DRT-1231 on
+         nets                                     ``u_axi_rd.g_slot[1].word[153]``/SI
+                                                  at 70% of the second pass
+2        repaired database, that     42 min       3 violations after 24
+         register's nets added                    passes: 9888, 588, 330,
+                                                  31, 23, 23, 9 ... 6, 3, 3
+3        session 2's wires, the 5    running      
+         nets of the 3 violations
+=======  ==========================  ===========  ===========================
+
+Sessions 1 and 2 went as the repair stage's did in ``close-c``: a stop at a
+pin that had lost its access, then a clean restart with that register's
+nets, and a few violations left for a last session. Session 3 was running
+when this record was written, so the stage, the repeater and hold stages
+after it and the sign-off of this layout are still to come.

@@ -142,12 +142,23 @@ Session  Start                       Time         End
 2        repaired database, that     42 min       3 violations after 24
          register's nets added                    passes: 9888, 588, 330,
                                                   31, 23, 23, 9 ... 6, 3, 3
-3        session 2's wires, the 5    running      
-         nets of the 3 violations
+3        session 2's wires, the 5    25 min       0 violations after 6
+         nets of the 3 violations                 passes: 66, 6, 7, 2, 2, 0
 =======  ==========================  ===========  ===========================
 
 Sessions 1 and 2 went as the repair stage's did in ``close-c``: a stop at a
 pin that had lost its access, then a clean restart with that register's
-nets, and a few violations left for a last session. Session 3 was running
-when this record was written, so the stage, the repeater and hold stages
-after it and the sign-off of this layout are still to come.
+nets, and a few violations left for a last session, which ended clean at
+a peak of 32.8 GB. ``flow/report_eco.tcl`` on the stage's own extraction,
+in a session of its own beside the run::
+
+  eco: routed, extracted max/slow worst slack 5.6 ps at u_est.u_window.g_bank[7].u_fwd.u_macro/wd_in[57]
+  eco: routed, extracted min/fast worst slack -9.4 ps at u_wrp.u_seq.buffer_word[291]$_DFF_P_/SI
+  eco: routed, extracted min/slow worst slack 14.7 ps at u_wrp.u_seq.buffer_word[291]$_DFF_P_/SI
+
+Setup is met at SS; hold misses by 9.4 ps at FF on a scan input, where
+``close-c``'s repair stage had left +3.8 ps. The hold stage after the clock
+repeater repairs hold again on the routed wires with a 5 ps margin, so
+this miss is its to mend. The run was in the clock repeater stage when
+this record was written; the repeater and hold stages, the GDS and the
+sign-off of this layout are still to come.

@@ -86,6 +86,8 @@ rebuild-a           3      clock tree          +3.7      0         +2.8       n/
 rebuild-a           3      global route        +3.0      0         -0.9       0         n/a   n/a          ``rebuild_a.rst``
 rebuild-a           3      clock route only    n/a       n/a       n/a        n/a       0     n/a          ``rebuild_a.rst``
 rebuild-a           3      signal route, held  stopped   stopped   n/a        n/a       560   n/a          ``rebuild_a.rst``
+rebuild-a           3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``rebuild_a.rst``
+rebuild-a           3      repair, routed      +5.6      0         -9.4       0         0     n/a          ``rebuild_a.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the

@@ -199,5 +199,9 @@ same in a clean clone of commit ``0228727`` beside ``rebuild-b``'s global
 route, passed in 25 min 51 s. Run ``rebuild-b``'s global route repeated
 ``grt-m6-a``'s figures (setup +21.2 ps, hold +5.0 ps, 2,080 hold
 buffers, no overflow) in 28.5 minutes; its detailed route left 29,438
-violations after the first pass (``rebuild-a``: 30,693) and was in its
-second pass when this was written.
+violations after the first pass (``rebuild-a``: 30,693), 4,634 after the
+second, and died in its third pass with the session that ran it. Run
+``rebuild-c`` is the same ``make NUM_CORES=12 signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``07007dc`` (documents
+only since ``0aca271``) on the same build folder; it starts at the detailed
+route, since the global route's inputs were unchanged.

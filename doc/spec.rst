@@ -475,24 +475,29 @@ West   88    APB slave and ``irq``                   y 4.0 um up to 4 um below
 North  65    ``scan_en``, ``scan_in``, ``scan_out``  2% to 98%
 =====  ====  ======================================  ==========================
 
-Floorplan figures of run clean-a
---------------------------------
+Floorplan figures of runs clean-a and rebuild-c
+-----------------------------------------------
 
-==========================================  =====================================
-Figure                                      Run ``clean-a``
-==========================================  =====================================
-Instances at the floorplan                  21,904.6 um2, 56.02% of the core
-Utilization with taps                       56.21% (11,286.1 um2 of cells,
-                                            10,694.1 um2 of macros)
-Utilization after routing                   61.46% (13,337.3 um2 of cells)
-Macros                                      22, each in its planned orientation,
-                                            on the site and row grid, fixed
-Rows inside a macro halo                    0
-M6 straps over an inner bank column         34 of at most 38, on both groups
-Pins                                        every pin on its planned edge and
-                                            layer
-Global route overflow                       0
-==========================================  =====================================
+==========================================  =========================  =========================
+Figure                                      Run ``clean-a``            Run ``rebuild-c``
+==========================================  =========================  =========================
+Instances at the floorplan                  21,904.6 um2, 56.02% of    the same floorplan
+                                            the core
+Utilization with taps                       56.21% (11,286.1 um2 of    56.21% (the same)
+                                            cells, 10,694.1 um2 of
+                                            macros)
+Utilization after routing                   61.46% (13,337.3 um2 of    60.02% (12,775.2 um2 of
+                                            cells)                     cells)
+Macros                                      22, each in its planned    the same (``make checks``)
+                                            orientation, on the site
+                                            and row grid, fixed
+Rows inside a macro halo                    0                          0
+M6 straps over an inner bank column         34 of at most 38, on both  34 of at most 38, on both
+                                            groups                     groups
+Pins                                        every pin on its planned   the same
+                                            edge and layer
+Global route overflow                       0                          0 (``rebuild-b``)
+==========================================  =========================  =========================
 
 Power grid
 ==========
@@ -534,18 +539,24 @@ Macro                   Count  Each      Total
 
 These 48.0 mW are an assumption, so every IR figure is an estimate.
 
-======================================  ==========================================
-Figure                                  Run ``clean-a``
-======================================  ==========================================
-IR drop on VDD                          1.41% (9.89 mV), worst at an SRAM clock
-                                        buffer in the backward window channel
-IR drop on VSS                          1.22% (8.53 mV), worst at forward window
-                                        bank 2
-Supply pins                             11 VDD and 12 VSS shapes on M9, taken as
-                                        ideal supplies
-Power, workload run at TT               137.19 mW
-Grid connectivity                       every supply pin and shape connected
-======================================  ==========================================
+======================================  ========================  ========================
+Figure                                  Run ``clean-a``           Run ``rebuild-c``
+======================================  ========================  ========================
+IR drop on VDD                          1.41% (9.89 mV), worst    1.45% (10.1 mV), worst
+                                        at an SRAM clock buffer   at an SRAM clock buffer
+                                        in the backward window    in the backward window
+                                        channel                   channel
+IR drop on VSS                          1.22% (8.53 mV), worst    1.44% (10.1 mV), worst
+                                        at forward window bank 2  at an SRAM clock buffer
+                                                                  in the backward window
+                                                                  channel
+Supply pins                             11 VDD and 12 VSS shapes  the same
+                                        on M9, taken as ideal
+                                        supplies
+Power, workload run at TT               137.19 mW                 137.04 mW
+Grid connectivity                       every supply pin and      the sign-off's grid
+                                        shape connected           check passed (7 of 7)
+======================================  ========================  ========================
 
 Clock tree
 ==========
@@ -642,18 +653,19 @@ The corner-turn memories, whose write data come straight from the slicer's
 staging row, keep the least hold slack. The forward window banks hold about 10 ps more hold
 slack than setup slack, so a later branch there would even the two sides.
 
-Tree figures of runs close-a and release-a
+Tree figures of runs close-a and rebuild-c
 ------------------------------------------
 
 The arrivals are the tree stage's, from the ``clk`` port to the clock pins on
 placement parasitics at SS (``make report-tree``); the rest are from the
-routed layout. The tree of ``release-a`` was built in run ``close-b`` (the
-same tree stage, with leaf nets split for span and chains in tree order);
-the repair, repeater and hold stages of ``close-c`` to ``close-e`` changed it
-on the routed wires.
+routed layout. The tree of ``rebuild-c`` was built in run ``rebuild-a``,
+whose tree stage gave the figures of ``close-b`` to the tenth of a
+picosecond (the same tree stage, with leaf nets split for span and chains in
+tree order); the repair, repeater and hold stages of ``rebuild-c`` changed
+it on the routed wires.
 
 ==========================================  ======================  ======================
-Figure                                      Run ``close-a``         Run ``release-a``
+Figure                                      Run ``close-a``         Run ``rebuild-c``
 ==========================================  ======================  ======================
 Clock buffers at the tree stage             2,197, 591 of them      2,333
                                             delay cells of the
@@ -663,28 +675,28 @@ Arrival at the clk registers, SS (tree      395.9 to 456.7 ps       64.3 ps spre
 stage)                                      (60.8 ps spread;        (``close-b``)
                                             154.6 ps before the
                                             balance)
-Mean clock arrival at the port              n/a                     clk 355.9 / 258.8 /
-registers, SS / TT / FF (sign-off)                                  211.1 ps, pclk 178.4 /
-                                                                    127.2 / 102.6 ps
-Port registers' arrival from the mean       within 50 ps at every   32.7 ps clk, 10.8 ps
+Mean clock arrival at the port              n/a                     clk 349.4 / 253.4 /
+registers, SS / TT / FF (sign-off)                                  206.2 ps, pclk 179.4 /
+                                                                    127.9 / 103.0 ps
+Port registers' arrival from the mean       within 50 ps at every   24.2 ps clk, 10.9 ps
 (sign-off, SS)                              corner                  pclk
-Clock skew (sign-off's figure)              n/a                     78.2 ps
-Hold buffers                                1,720 at the tree       1,790 at the tree
-                                            stage, 2,179 in all     stage, 2,438 after
-                                                                    global route, 124 in
-                                                                    the repair stage, 7 in
-                                                                    the hold stage
+Clock skew (sign-off's figure)              n/a                     73.5 ps
+Hold buffers                                1,720 at the tree       1,792 at the tree
+                                            stage, 2,179 in all     stage, 2,080 after
+                                                                    global route, 59 in
+                                                                    the repair stage, 17
+                                                                    in the hold stage
 Clock nets, routed                          1,176 trunk (111 into   1,295 trunk (113 into
                                             clock gates), 1,271     clock gates), 1,289
                                             leaf                    leaf
-Clock wire                                  14,632.8 um trunk on    14,993.5 um trunk on
-                                            M6-M7, 30,161.2 um      M6-M7, 30,490.8 um
+Clock wire                                  14,632.8 um trunk on    14,841.4 um trunk on
+                                            M6-M7, 30,161.2 um      M6-M7, 30,299.3 um
                                             leaf on M2-M5           leaf on M2-M5
-Shapes off their layers                     1,253 on 125 trunk and  1,548 on 131 trunk and
-                                            49 leaf nets            49 leaf nets
-Worst register clock pin slew, routed       118.5 ps at TT (4 pins  54.7 ps at TT
+Shapes off their layers                     1,253 on 125 trunk and  1,358 on 140 trunk and
+                                            49 leaf nets            48 leaf nets
+Worst register clock pin slew, routed       118.5 ps at TT (4 pins  39.7 ps at TT
                                             of one leaf net)        (sign-off)
-Worst clock tree pin slew, routed           123.6 ps at SS          67.0 ps at SS
+Worst clock tree pin slew, routed           123.6 ps at SS          55.6 ps at SS
 ==========================================  ======================  ======================
 
 Two limits were not met by this tree. One leaf net of the window entry
@@ -694,15 +706,19 @@ every leaf net whose loads span more than 60 um; on the routed layout of run
 ``close-c`` one register clock pin was left at 67.8 ps at TT (a register 81
 um from the rest of its split net), and in run ``close-d`` a repeater half
 way along that wire took it to 29.9 ps at SS. The detailed router leaves the
-corrected guides on many clock nets (1,548 shapes off their layers on 131
-trunk and 49 leaf nets in ``release-a``), so the layer rule is not held.
+corrected guides on many clock nets (1,358 shapes off their layers on 140
+trunk and 48 leaf nets in ``rebuild-c``, 1,548 in ``release-a``), so the
+layer rule is not held.
 Routed alone on free tracks before the signal nets, the clock nets still
 left 1,127 shapes off their layers (run ``rebuild-a``), and the signal
 route around those wires, held fixed, did not close.
 The repeater made its register's clock 29.2 ps later at FF and cost hold
 there (-3.1 ps in ``close-d``); the hold stage after it repaired the 8
 endpoints under its 5 ps margin, that register's D and SI among them, with 7
-hold buffers, and ``release-a`` meets hold by +5.0 ps at FF.
+hold buffers, and ``release-a`` met hold by +5.0 ps at FF. In ``rebuild-c``
+the repeater stage added one repeater (``g_entry[1].field_q[0]``, 64.6 ps
+at SS), hold at FF went from +3.0 to -3.1 ps, and the hold stage's 17 hold
+buffers left +5.1 ps.
 
 Timing budget
 =============

@@ -1,5 +1,5 @@
 Run close-c: the repair stage on close-b's routed wires, to sign-off
-===================================================================
+====================================================================
 
 Run ``close-c`` is ``make NUM_CORES=12 signoff`` from commit ``c21abd8`` in
 the build cache of run ``close-b``. Every stage up to the detailed route is

@@ -151,8 +151,89 @@ block, as ``scan_out[29]`` was above. The whole table, the FF comparison
 and the two checks on damaged copies (``make model-check-handoff-broken``
 and ``make handoff-broken``) were in the run's log and build folder when the
 build host was shut down; they were lost with it, and this record holds
-only the figures above. A new table waits for a layout rebuilt from an
-empty build folder.
+only the figures above. Run ``handoff-rebuild-c`` below gives the table
+again on the rebuilt layout.
+
+Views of the rebuilt layout: run handoff-rebuild-c
+--------------------------------------------------
+
+Run ``handoff-rebuild-c`` is ``make -j2 NUM_CORES=2 handoff`` in the clean
+clone of commit ``07007dc`` that made run ``rebuild-c`` (``rebuild_c.rst``),
+with an empty ``build/handoff``, on that run's final database and GDS,
+started beside its sign-off; then ``make model-check-handoff`` at SS and at
+FF, ``make model-check-handoff-broken`` and ``make handoff-broken``, one
+after the other, at 2 threads. The views took 14 minutes. Every check of
+the views passed: 834 ports with pins (65 shapes on the north edge on M5,
+679 on the south edge on M5, 88 on the west edge on M4), the supplies on M9
+only, obstructions over the die on M1 to M8 and none on M9 over the supply
+pins; both written constraint files read without an error or a warning and
+matched the project's constraints (func 841 items, shift 19,410, none
+different); two runs of the grade script gave the same 34 files, with the
+content of the build's copies.
+
+The model check at SS::
+
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  Group      Figure                 Ports  Flat (ps)  Model (ps)  Difference  Largest at one port    Verdict
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  AXI read   setup                  262    32.6       31.4        -1.2        +3.2 m_axi_rdata[95]   within
+  AXI read   hold                   262    277.8      277.9       +0.1        -4.8 m_axi_rdata[95]   within
+  AXI read   clock-to-output        47     572.6      573.0       +0.4        -1.4 m_axi_rready      within
+  AXI read   early clock-to-output  47     439.2      439.9       +0.8        +0.8 m_axi_arid[1]     within
+  AXI write  setup                  6      118.5      117.7       -0.8        -1.0 m_axi_bvalid      within
+  AXI write  hold                   6      244.7      244.8       +0.0        -0.3 m_axi_awready     within
+  AXI write  clock-to-output        338    610.2      610.7       +0.5        -3.4 m_axi_awaddr[11]  within
+  AXI write  early clock-to-output  338    423.3      424.2       +0.9        -2.0 m_axi_awaddr[11]  within
+  APB        setup                  49     589.4      586.0       -3.4        -4.1 pwdata[2]         within
+  APB        hold                   49     121.8      122.3       +0.5        -3.3 pwdata[4]         within
+  APB        clock-to-output        34     424.5      425.5       +1.0        +1.0 prdata[7]         within
+  APB        early clock-to-output  34     285.8      289.3       +3.5        +3.6 prdata[6]         within
+  irq        clock-to-output        1      411.9      413.0       +1.1        +1.1 irq               within
+  irq        early clock-to-output  1      361.2      364.5       +3.3        +3.3 irq               within
+  scan       setup                  32     63.3       62.0        -1.4        -2.9 scan_in[31]       within
+  scan       hold                   32     286.1      286.6       +0.5        +1.4 scan_in[31]       within
+  scan       clock-to-output        32     614.4      615.3       +0.9        +1.8 scan_out[30]      within
+  scan       early clock-to-output  32     372.0      375.2       +3.1        +3.1 scan_out[31]      within
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+
+and at FF::
+
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  Group      Figure                 Ports  Flat (ps)  Model (ps)  Difference  Largest at one port    Verdict
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  AXI read   setup                  262    -10.6      -11.2       -0.7        +2.4 m_axi_rdata[95]   within
+  AXI read   hold                   262    169.7      169.8       +0.1        -3.1 m_axi_rdata[95]   within
+  AXI read   clock-to-output        47     320.9      320.4       -0.5        -2.2 m_axi_rready      within
+  AXI read   early clock-to-output  47     249.0      249.3       +0.3        -1.3 m_axi_rready      within
+  AXI write  setup                  6      43.9       43.4        -0.5        -0.6 m_axi_bvalid      within
+  AXI write  hold                   6      162.8      162.9       +0.1        +0.2 m_axi_bid         within
+  AXI write  clock-to-output        338    343.2      343.6       +0.4        -4.9 m_axi_awaddr[11]  within
+  AXI write  early clock-to-output  338    239.5      239.8       +0.4        -3.7 m_axi_awaddr[11]  within
+  APB        setup                  49     315.9      314.6       -1.3        -2.6 pwdata[2]         within
+  APB        hold                   49     75.4       76.3        +0.9        -2.1 pwdata[4]         within
+  APB        clock-to-output        34     220.6      221.2       +0.6        +0.8 prdata[12]        within
+  APB        early clock-to-output  34     156.2      158.0       +1.9        +2.0 pslverr           within
+  irq        clock-to-output        1      214.8      215.7       +0.8        +0.8 irq               within
+  irq        early clock-to-output  1      188.9      190.9       +2.0        +2.0 irq               within
+  scan       setup                  32     51.7       51.5        -0.1        -1.3 scan_in[31]       within
+  scan       hold                   32     170.5      170.5       +0.0        +1.5 scan_in[31]       within
+  scan       clock-to-output        32     346.6      347.0       +0.4        +1.5 scan_out[30]      within
+  scan       early clock-to-output  32     216.8      218.3       +1.5        +1.6 scan_out[30]      within
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+
+Every group is within 5 ps at both corners; the largest single port is
+``pwdata[2]`` at SS (setup 4.1 ps shorter in the model) and
+``m_axi_awaddr[11]`` at FF (clock-to-output 4.9 ps shorter), so no port of
+this layout differs by more than 5 ps. The AXI read setup time at FF is
+negative (-10.6 ps flat, -11.2 ps in the model): at FF the clock's
+insertion delay to the capture registers is longer than the data's path
+from the pin plus the registers' setup time. The damaged
+copies were rejected as before: the models without ``m_axi_rvalid``
+(``FAIL: AXI read: m_axi_rvalid has no setup time in the model`` and the
+same for hold), the abstract without ``psel`` and with the M3 obstruction
+cut, the func constraints with a ``source`` line and with the input delay
+of ``m_axi_rvalid`` moved by 100 ps (``1 differ``), and the grade
+checksums.
 
 Not checked
 -----------

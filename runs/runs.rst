@@ -93,6 +93,13 @@ rebuild-a           3      hold stage          +5.7      0         +5.0       0 
 rebuild-a           3      sign-off (FAIL)     +4.9      0         +4.7       n/a       0     12,932       ``rebuild_a.rst``
 grt-m6-a            3      global route        +21.2     0         +5.0       0         n/a   n/a          ``grt_m6.rst``
 rebuild-b           3      global route        +21.2     0         +5.0       0         n/a   n/a          ``grt_m6.rst``
+rebuild-b           3      detailed route      stopped   stopped   n/a        n/a       n/a   n/a          ``rebuild_c.rst``
+rebuild-c           3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``rebuild_c.rst``
+rebuild-c           3      repair, routed      +9.5      0         +3.0       0         0     n/a          ``rebuild_c.rst``
+rebuild-c           3      clock repeater      n/a       n/a       n/a        0         0     n/a          ``rebuild_c.rst``
+rebuild-c           3      hold stage          +9.8      0         +5.1       0         0     n/a          ``rebuild_c.rst``
+rebuild-c           3      sign-off (PASS)     +9.8      0         +5.1       n/a       0     12,775       ``rebuild_c.rst``
+handoff-rebuild-c   3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the

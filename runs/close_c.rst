@@ -51,15 +51,15 @@ The clock driver sizing on ``close-b``'s extracted wires::
 Five clock nets had loads over 60 ps at SS on ``close-b``'s sign-off
 parasitics. Their wires, read from the routed database:
 
-===========================================  ========  =====  ===============  =========
-Net (driver)                                 Worst SS  Loads  Wire             Span
-===========================================  ========  =====  ===============  =========
-``clknet_split_13`` (BUFx16f)                98.9 ps   4      182 um, 80% M6-7 77 x 18 um
-warp ``g_buffer[0].g_word[2]`` root (x16f)   96.8 ps   8      191 um, 98% M6-7 81 x 21 um
-warp ``g_buffer[1].g_word[0]`` root (x16f)   90.1 ps   8      200 um, 66% M6-7 79 x 23 um
-window ``g_entry[1]`` leaf 7 (BUFx8)         73.8 ps   16     98 um, M2-M6     44 x 10 um
-``clknet_split_18`` (BUFx16f)                68.1 ps   5      135 um, 70% M4   112 x 6 um
-===========================================  ========  =====  ===============  =========
+===========================================  ========  =====  ================  ===========
+Net (driver)                                 Worst SS  Loads  Wire              Span
+===========================================  ========  =====  ================  ===========
+``clknet_split_13`` (BUFx16f)                98.9 ps   4      182 um, 80% M6-7  77 x 18 um
+warp ``g_buffer[0].g_word[2]`` root (x16f)   96.8 ps   8      191 um, 98% M6-7  81 x 21 um
+warp ``g_buffer[1].g_word[0]`` root (x16f)   90.1 ps   8      200 um, 66% M6-7  79 x 23 um
+window ``g_entry[1]`` leaf 7 (BUFx8)         73.8 ps   16     98 um, M2-M6      44 x 10 um
+``clknet_split_18`` (BUFx16f)                68.1 ps   5      135 um, 70% M4    112 x 6 um
+===========================================  ========  =====  ================  ===========
 
 The three warp nets are set by their wires, not by their drivers: about
 190 um of wire, mostly on the trunk layers, behind a BUFx16f; a BUFx24 takes

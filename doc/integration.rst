@@ -11,7 +11,8 @@ interrupt. The function, the registers and the memory formats are given in
 the MCE block specification and the MCE interface specification. This
 document gives what the SoC needs to place, connect, time and test the block.
 
-The block is signed off (SIGNOFF PASS, run ``rebuild-c``). One rule of the
+The block is signed off (SIGNOFF PASS, run ``rebuild-c``, and with the
+release bars, run ``release-c``). One rule of the
 plan is not met: the clock wires are not kept to their layers (see Known
 limitations). Every figure below names the run that made it.
 

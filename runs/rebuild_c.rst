@@ -153,3 +153,19 @@ against 1,548 shapes in ``release-a`` and 1,810 in ``rebuild-a``.
 The hand-off views of this layout and their model check are run
 ``handoff-rebuild-c`` (``model_check.rst``): every group within 5 ps at SS
 and at FF.
+
+Release verdict: run release-c
+------------------------------
+
+Run ``release-c`` is ``signoff run signoff/mce.toml --release --out
+build/signoff_release -j 8`` in a clean clone of commit ``1b5071a`` (this
+run's record added to ``07007dc``) on the same build folder, started beside
+the project's checks and the hand-off's model checks. It took 61 minutes::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the ``--record`` run passed again, and the record check
+found the run's figures within 2% of ``runs/signoff.csv``. The one row of
+``signoff/pending``, the clock layer rule, has a key that names no check of
+the sign-off; the ``--release`` run passed with it in place.

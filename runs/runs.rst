@@ -100,6 +100,7 @@ rebuild-c           3      clock repeater      n/a       n/a       n/a        0 
 rebuild-c           3      hold stage          +9.8      0         +5.1       0         0     n/a          ``rebuild_c.rst``
 rebuild-c           3      sign-off (PASS)     +9.8      0         +5.1       n/a       0     12,775       ``rebuild_c.rst``
 handoff-rebuild-c   3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
+release-c           3      release sign-off    +9.8      0         +5.1       n/a       0     12,775       ``rebuild_c.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -211,4 +212,9 @@ second, and died in its third pass with the session that ran it. Run
 ``rebuild-c`` is the same ``make NUM_CORES=12 signoff
 SIGNOFF_ARGS=--record`` in a clean clone of commit ``07007dc`` (documents
 only since ``0aca271``) on the same build folder; it starts at the detailed
-route, since the global route's inputs were unchanged.
+route, since the global route's inputs were unchanged. It gave SIGNOFF
+PASS. Run ``handoff-rebuild-c`` is ``make -j2 handoff`` and the model checks
+in the same clone on that layout, and run ``release-c`` is ``signoff run
+signoff/mce.toml --release`` in a clean clone of commit ``1b5071a`` (the
+record added) on the same build folder: SIGNOFF PASS with the record, 29
+checks passed.

@@ -143,6 +143,19 @@ next chunk is in place before the sweep needs it and the first two chunks of a
 block row are loaded during the last blocks of the row above. The refill of one
 reference writes its banks in the cycles in which the sweep does not read them.
 
+A refill beat waits in one of two entries until its four words are written.
+Each entry moves its beat down one word at every write, so the word being
+written is always the entry's lowest, and a bank's write data come from one
+2:1 select between the two entries. That select depends only on the entries'
+own registers (valid, direction, bank and which entry is older), not on the
+read request, and a bank ignores its write data when it is not written. An
+earlier design selected the word by the entry's word count and cleared the
+data of banks not written. Its write data path from the word count ran
+through eight buffers fanning out to 64 selects and then to 16 banks, 0.796 ns
+at SS, and on the clean rebuild of run ``clean-b`` it missed setup by 7.7 ps
+at bank 7 of the forward window (``wd_in[25]``), where run ``rebuild-c`` of
+the same scripts had met it by 9.8 ps.
+
 The current block is fetched as eight single-beat reads, one a row, and held in
 a 64-pixel register. The next block is fetched into a second register while the
 current one is searched.

@@ -28,7 +28,7 @@ module mce_window (
   // always do. The older entry wins a bank conflict, so the beats of one
   // reference complete in order.
   logic         entry_valid [2];
-  logic [255:0] entry_data [2];
+  logic [63:0]  entry_data [2];
   logic         entry_dir [2];
   logic [2:0]   entry_bank [2];
   logic [2:0]   entry_field [2];
@@ -61,18 +61,26 @@ module mce_window (
     logic [1:0]   slot_q;
     logic         last_q;
 
-    mce_clock_gate u_gate (.clk(clk), .en(entry_take[e]), .test_en(scan_en), .gclk(data_clk));
+    // The beat moves down one word at each write, so the word being written
+    // is always the lowest. The banks' write data then come straight from
+    // these flops, with no word select in front of the 16 banks.
+    mce_clock_gate u_gate (.clk(clk), .en(entry_take[e] | entry_write[e]), .test_en(scan_en),
+                           .gclk(data_clk));
 
     always_ff @(posedge data_clk) begin
-      data_q <= refill_data;
-      dir_q <= refill_dir;
-      bank_q <= refill_bank;
-      field_q <= refill_field;
-      slot_q <= refill_slot;
-      last_q <= refill_last;
+      if (entry_take[e]) begin
+        data_q <= refill_data;
+        dir_q <= refill_dir;
+        bank_q <= refill_bank;
+        field_q <= refill_field;
+        slot_q <= refill_slot;
+        last_q <= refill_last;
+      end else begin
+        data_q <= {64'd0, data_q[255:64]};
+      end
     end
 
-    assign entry_data[e] = data_q;
+    assign entry_data[e] = data_q[63:0];
     assign entry_dir[e] = dir_q;
     assign entry_bank[e] = bank_q;
     assign entry_field[e] = field_q;
@@ -149,22 +157,33 @@ module mce_window (
       write_bwd = 1'b0;
       fwd_addr = '0;
       bwd_addr = '0;
-      fwd_wdata = '0;
-      bwd_wdata = '0;
       for (int e = 0; e < 2; e++) begin
         if (entry_write[e] && entry_bank[e] == 3'(b)) begin
           if (entry_dir[e]) begin
             write_bwd = 1'b1;
             bwd_addr = {entry_field[e], entry_slot[e], entry_word[e]};
-            bwd_wdata = entry_data[e][64*entry_word[e] +: 64];
           end else begin
             write_fwd = 1'b1;
             fwd_addr = {entry_field[e], entry_slot[e], entry_word[e]};
-            fwd_wdata = entry_data[e][64*entry_word[e] +: 64];
           end
         end
       end
     end
+
+    // The write data are chosen from the entry registers alone, so that the
+    // read requests stay off their path. Two entries for one bank and
+    // direction are written oldest first, and a bank ignores its data when
+    // it is not written.
+    logic [1:0] fwd_target;
+    logic [1:0] bwd_target;
+
+    for (genvar e = 0; e < 2; e++) begin : g_target
+      assign fwd_target[e] = entry_valid[e] & ~entry_dir[e] & (entry_bank[e] == 3'(b));
+      assign bwd_target[e] = entry_valid[e] & entry_dir[e] & (entry_bank[e] == 3'(b));
+    end
+
+    assign fwd_wdata = fwd_target[1] & (~fwd_target[0] | older) ? entry_data[1] : entry_data[0];
+    assign bwd_wdata = bwd_target[1] & (~bwd_target[0] | older) ? entry_data[1] : entry_data[0];
 
     mce_sram_128x64 u_fwd (
       .clk(clk),

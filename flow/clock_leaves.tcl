@@ -195,14 +195,20 @@ proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}
   }
 }
 
-# Where the wire, not the driver, sets the slew, the half of the loads
-# farther from the driver gets a BUFx16f of its own at its centre. The cell
-# is made in the database: insert_buffer refuses once parasitics are
-# estimated (EST-0104). That half is then clocked one buffer later, which the
-# timing repair after the tree allows for. The caller legalizes.
-# A leaf net whose loads span more than span_um is split too: leaves are
-# routed on M2-M5, and in run close-a a leaf of 11 flops over 119 um met the
-# target on placement parasitics and gave 118.5 ps at TT once routed.
+# Long clock nets split
+# Where the wire, not the driver, sets the slew, the loads are cut in two
+# halves along the longer side of their box, and the half farther from the
+# driver gets a BUFx16f of its own at its centre. The cell is made in the
+# database: insert_buffer refuses once parasitics are estimated (EST-0104).
+# That half is then clocked one buffer later, which the balancing below and
+# the timing repair after the tree allow for. The caller legalizes.
+# A net whose loads span more than its class's bound is split too, in
+# rounds until none is left. Leaves are routed on M2-M5, and in run close-a
+# a leaf of 11 flops over 119 um met the target on placement parasitics and
+# gave 118.5 ps at TT once routed. Trunk nets had no bound until run
+# clean-b, where eight buffers behind a warp clock gate, over 103 um, read
+# 88.4 ps at SS on the routed wires after meeting the target on placement
+# parasitics.
 proc load_span {net} {
   set xs {}
   set ys {}
@@ -228,62 +234,88 @@ proc drives_registers {net} {
   return 0
 }
 
-proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix split} {span_um 0}} {
+proc pin_location {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    lassign [[$pin getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc centre {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# leaf_um and trunk_um bound the span of a net with at least four loads;
+# 0 leaves the class unbounded.
+proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix split} {leaf_um 0} {trunk_um 0} {rounds 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  uplevel #0 $refresh
   set split 0
-  foreach net [clock_nets] {
-    set wide [expr {$span_um > 0 && [drives_registers $net] && [load_span $net] > $span_um}]
-    if {[clock_load_slew $net] <= $target && !$wide} {
-      continue
-    }
-    set driver_pin NULL
-    set loads {}
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver_pin $pin
-      } else {
-        lassign [$pin getAvgXY] found x y
-        if {!$found} {
-          lassign [[$pin getInst] getLocation] x y
-        }
-        lappend loads [list $x $y $pin]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    uplevel #0 $refresh
+    set before $split
+    foreach net [clock_nets] {
+      set bound [expr {[drives_registers $net] ? $leaf_um : $trunk_um}]
+      set wide [expr {$bound > 0 && [load_span $net] > $bound}]
+      if {[clock_load_slew $net] <= $target && !$wide} {
+        continue
       }
+      set driver_pin NULL
+      set loads {}
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver_pin $pin
+        } else {
+          lappend loads [list {*}[pin_location $pin] $pin]
+        }
+      }
+      if {[llength $loads] < 4} {
+        continue
+      }
+      set xs [lmap load $loads {lindex $load 0}]
+      set ys [lmap load $loads {lindex $load 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set loads [lsort -integer -index $axis $loads]
+      set half [expr {[llength $loads] / 2}]
+      set low [lrange $loads 0 [expr {$half - 1}]]
+      set high [lrange $loads $half end]
+      lassign [pin_location $driver_pin] driver_x driver_y
+      lassign [centre $low] low_x low_y
+      lassign [centre $high] high_x high_y
+      if {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y)} {
+        set far $low
+        lassign [list $low_x $low_y] far_x far_y
+      } else {
+        set far $high
+        lassign [list $high_x $high_y] far_x far_y
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_${prefix}_$split]
+      $buffer setLocation [expr {$far_x - [$master getWidth] / 2}] [expr {$far_y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clknet_${prefix}_$split]
+      $branch setSigType CLOCK
+      foreach load $far {
+        set pin [lindex $load 2]
+        $pin disconnect
+        $pin connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      incr split
     }
-    if {[llength $loads] < 4} {
-      continue
+    puts "clock leaves: split round $round, [expr {$split - $before}] long clock nets split"
+    if {$split == $before} {
+      break
     }
-    lassign [$driver_pin getAvgXY] found driver_x driver_y
-    if {!$found} {
-      lassign [[$driver_pin getInst] getLocation] driver_x driver_y
-    }
-    set loads [lsort -integer -decreasing -command [list apply {{x0 y0 a b} {
-      expr {(abs([lindex $a 0] - $x0) + abs([lindex $a 1] - $y0)) - (abs([lindex $b 0] - $x0) + abs([lindex $b 1] - $y0))}
-    }} $driver_x $driver_y] $loads]
-    set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-      incr sum_x [lindex $load 0]
-      incr sum_y [lindex $load 1]
-    }
-    set count [llength $far]
-    set buffer [odb::dbInst_create $block $master clkbuf_${prefix}_$split]
-    $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clknet_${prefix}_$split]
-    $branch setSigType CLOCK
-    foreach load $far {
-      set pin [lindex $load 2]
-      $pin disconnect
-      $pin connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    incr split
   }
-  puts "clock leaves: $split long clock nets split"
   return $split
 }
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-# Input of the second repair stage (5_5_repair)
+# Input of a repair stage's edit (flow/eco_stage.py)
 # A database that the repair stage's routing sessions wrote keeps guides only
 # on the nets those sessions routed (flow/eco_route.tcl removes the others).
 # The repair stage (flow/eco.tcl) starts an incremental global route, which
@@ -23,10 +23,12 @@ set guided_block [[$guided getChip] getBlock]
 set copied 0
 set missing 0
 set to_pins 0
+set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] > 0} {
     continue
   }
+  incr unguided
   set source [$guided_block findNet [$net getName]]
   if {$source eq "NULL" || [llength [$source getGuides]] == 0} {
     if {[$net getWire] ne "NULL"} {
@@ -52,8 +54,11 @@ foreach net [$block getNets] {
 }
 odb::dbDatabase_destroy $guided
 puts "copy_guides: guides of $copied nets copied"
-check {$copied > 0} "guides are copied ($copied nets)"
-check {$to_pins > 0} "copied guides keep their pin flags ($to_pins at pins)"
+# A database that a stage passed through still has the guides of every net.
+if {$unguided > 0} {
+  check {$copied > 0} "guides are copied ($copied nets)"
+  check {$to_pins > 0} "copied guides keep their pin flags ($to_pins at pins)"
+}
 check {$missing == 0} "every routed net has guides ($missing without)"
 if {$failures > 0} {
   exit 1

@@ -2,13 +2,14 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/leaf_guides.tcl
 source [file dirname [info script]]/clock_leaves.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/eco_edit.tcl
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired once more on parasitics
 # extracted from the routed wires. Only new, resized and moved cells are
 # placed again, and only the nets whose pins changed lose their wires, so the
 # router routes those alone and keeps every other wire.
-load_stage $flow_dir/5_2_route.odb
+load_stage $::env(ECO_DB)
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
@@ -31,32 +32,11 @@ set block [ord::get_db_block]
 # session before routing, and the router found 1.29 million violations in
 # one batch of its first pass.
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_2_route.spef
-}
-
-
-# every cell's master, place and nets before the repair
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc cell_nets {inst} {
-  set nets {}
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 report_misses "before repair"
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [cell_state $inst] [cell_nets $inst]]
-}
+set before [cell_snapshot $block]
 
 # The router's state of the whole block is built before the edits, so
 # that the edited nets get new guides beside the unchanged ones.
@@ -79,98 +59,18 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
 repair_design -slew_margin 10 -cap_margin 10
 
-# Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+legalize_changed $block $before
+lassign [changed_nets $block $before] touched boxes
+if {[dict size $touched] == 0} {
+  puts "eco: nothing to repair"
+  exit 0
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# nets whose pins were added, removed, resized or moved
-set touched [dict create]
-set new_cells 0
-set changed_cells 0
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr new_cells
-    lappend changed_boxes [box_list [$inst getBBox]]
-  } elseif {[lindex [dict get $before $name] 0] ne [cell_state $inst]} {
-    incr changed_cells
-    lappend changed_boxes [box_list [$inst getBBox]]
-  } elseif {[lindex [dict get $before $name] 1] eq [cell_nets $inst]} {
-    dict unset before $name
-    continue
-  }
-  foreach net [cell_nets $inst] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach net [lindex [dict get $before $name] 1] {
-      dict set touched $net 1
-    }
-    dict unset before $name
-  }
-}
-set removed_cells [dict size $before]
-dict for {name state} $before {
-  foreach net [lindex $state 1] {
-    dict set touched $net 1
-  }
-}
-puts "eco: $new_cells cells added, $changed_cells resized or moved, $removed_cells removed"
 
 # The nets of the neighbours are routed again too: a new or moved cell
 # changes the pin access of the cells that abut it. Run eco-f reached 2 um
 # (about seven rows up and down, 5,066 cells); the reach is now 0.2 um, the
 # abutting cells in the row and the rows above and below.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(0.2 * $dbu)}]
-set bin [expr {round(10.0 * $dbu)}]
-# cells are binned by their lower left corner, so the search reaches one
-# cell width further left and down
-set search [expr {$reach + round(5.0 * $dbu)}]
-set bins {}
-foreach box $changed_boxes {
-  lassign $box xmin ymin xmax ymax
-  for {set bx [expr {($xmin - $search) / $bin}]} {$bx <= ($xmax + $reach) / $bin} {incr bx} {
-    for {set by [expr {($ymin - $search) / $bin}]} {$by <= ($ymax + $reach) / $bin} {incr by} {
-      dict lappend bins "$bx $by" $box
-    }
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [box_list [$inst getBBox]]
-  lassign $box xmin ymin
-  set key "[expr {$xmin / $bin}] [expr {$ymin / $bin}]"
-  if {![dict exists $bins $key]} {
-    continue
-  }
-  foreach changed [dict get $bins $key] {
-    if {[boxes_touch $box $changed $reach]} {
-      foreach net [cell_nets $inst] {
-        dict set touched $net 1
-      }
-      incr neighbours
-      break
-    }
-  }
-}
-puts "eco: nets of $neighbours cells beside the changed ones routed again"
+set touched [add_neighbour_nets $block $touched $boxes 0.2]
 
 # Nets named in flow/eco_nets.txt are routed again too, each for the reason
 # given there (a rule that the detailed router does not check).
@@ -191,32 +91,8 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "eco: $listed nets listed in flow/eco_nets.txt routed again"
 
-set rerouted 0
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: wires of $rerouted nets removed"
-file delete -force $flow_dir/reports/5_3_congestion.rpt
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_congestion.rpt
-check {![file exists $flow_dir/reports/5_3_congestion.rpt]} "the incremental global route has no overflow"
-
-raise_trunk_guides
-lower_leaf_guides
-
-# The routing runs in a session of its own (flow/eco_route.tcl), which may
-# be repeated with more nets rerouted: the database with the new guides and
-# the list of the nets that lost their wires are its inputs.
-set stream [open $flow_dir/5_3_eco_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  puts $stream $name
-}
-close $stream
-check {![catch {check_placement -verbose}]} "placement is legal after the repair"
-write_stage 5_3_eco_guided
+finish_edit $block $touched
 if {$failures > 0} {
   exit 1
 }
+write_stage 5_3_eco_guided

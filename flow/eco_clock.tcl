@@ -10,20 +10,13 @@ source [file dirname [info script]]/clock_leaves.tcl
 # sign-off (limit 60) and 71.7 ps at SS: it stands 81 um from its BUFx24
 # driver, and the wire sets the slew. Half the wire has a quarter of its
 # delay, so each half reads far under the target.
-#
-# The stage writes, in the folder given as ECO_CLOCK_DIR, the edited database
-# with its guides and the list of the nets that lost their wires, under the
-# names that the repair stage's routing sessions read (5_3_eco_guided.odb,
-# 5_3_eco_nets.txt); flow/eco_route.py then routes them there.
-set out_dir $::env(ECO_CLOCK_DIR)
-file mkdir $out_dir
 # 63 ps at SS: on the pin above, SS read 1.06 times TT, so 60 ps at TT is
 # about 63.5 ps at SS.
 set target 63.0
 set repeater_cell BUFx8_ASAP7_75t_L
 set group_um 10.0
 
-load_stage $flow_dir/5_3_eco.odb
+load_stage $::env(ECO_DB)
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
@@ -36,38 +29,8 @@ set_macro_extension 2
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_3_eco.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-
-# The routed database keeps the guides of the nets that the repair stage
-# routed; every other net takes its guides from that stage's repaired
-# database, so that the global router starts from the routes of the whole
-# block.
-set guided [odb::dbDatabase_create]
-odb::read_db $guided $flow_dir/5_3_eco_guided.odb
-set guided_block [[$guided getChip] getBlock]
-set tech [ord::get_db_tech]
-set copied 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] > 0} {
-    continue
-  }
-  set source [$guided_block findNet [$net getName]]
-  if {$source eq "NULL"} {
-    continue
-  }
-  foreach guide [$source getGuides] {
-    set via [$guide getViaLayer]
-    if {$via ne "NULL"} {
-      set via [$tech findLayer [$via getName]]
-    }
-    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via \
-      [$guide getBox] [$guide isCongested]
-  }
-  incr copied
-}
-odb::dbDatabase_destroy $guided
-puts "eco clock: guides of $copied nets taken from the repaired database"
 
 global_route -start_incremental
 
@@ -156,7 +119,10 @@ foreach net [clock_nets] {
   dict set touched [$branch getName] 1
   incr count
 }
-check {$count > 0} "a register clock pin over $target ps at SS gets a repeater ($count)"
+if {$count == 0} {
+  puts "eco: nothing to repair, no register clock pin over $target ps at SS"
+  exit 0
+}
 
 # Only the repeaters are legalized.
 set locked {}
@@ -204,13 +170,13 @@ dict for {name flag} $touched {
   }
 }
 puts "eco clock: wires of $rerouted nets removed, [dict size $touched] nets to route"
-file delete -force $out_dir/congestion.rpt
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-check {![file exists $out_dir/congestion.rpt]} "the incremental global route has no overflow"
+file delete -force $flow_dir/reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion.rpt
+check {![file exists $flow_dir/reports/congestion.rpt]} "the incremental global route has no overflow"
 raise_trunk_guides
 lower_leaf_guides
 
-set stream [open $out_dir/5_3_eco_nets.txt w]
+set stream [open $flow_dir/5_3_eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $stream $name
 }
@@ -219,6 +185,4 @@ check {![catch {check_placement -verbose}]} "placement is legal after the repeat
 if {$failures > 0} {
   exit 1
 }
-write_db $out_dir/5_3_eco_guided.odb.tmp
-file rename -force $out_dir/5_3_eco_guided.odb.tmp $out_dir/5_3_eco_guided.odb
-puts "eco clock: 5_3_eco_guided.odb written in $out_dir"
+write_stage 5_3_eco_guided

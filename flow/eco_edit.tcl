@@ -1,5 +1,5 @@
 # Steps of an edit on a routed database, after the edit itself
-# (flow/eco_hold.tcl): the unchanged cells are locked while the new and
+# (flow/eco_timing.tcl): the unchanged cells are locked while the new and
 # changed ones are legalized, the nets whose pins changed and the nets of the
 # cells beside them lose their wires, and the incremental global route gives
 # them new guides. These are the steps of flow/eco.tcl, as procedures; that

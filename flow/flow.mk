@@ -40,11 +40,11 @@ INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
-INPUTS_5_3_eco := $(COMMON_TCL) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py flow/leaf_guides.tcl
-INPUTS_5_4_clock := $(COMMON_TCL) flow/eco_clock.tcl flow/clock_leaves.tcl flow/leaf_guides.tcl \
-	flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py
-INPUTS_5_5_repair := $(COMMON_TCL) flow/copy_guides.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/leaf_guides.tcl \
-	flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.py
+ECO_STAGE_INPUTS := $(COMMON_TCL) flow/eco_stage.py flow/eco_common.tcl flow/eco_edit.tcl flow/eco_timing.tcl \
+	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl
+INPUTS_5_3_eco := $(ECO_STAGE_INPUTS) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl
+INPUTS_5_4_clock := $(ECO_STAGE_INPUTS) flow/eco_clock.tcl flow/clock_leaves.tcl
+INPUTS_5_5_repair := $(ECO_STAGE_INPUTS)
 INPUTS_6_final := $(COMMON_TCL) flow/final.tcl
 INPUTS_ci_checks := $(COMMON_TCL) flow/check_design.tcl
 
@@ -128,50 +128,33 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | li
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(call digest,5_2_extract) | libs
 	$(call run_stage,flow/extract.tcl,5_2_extract,EXTRACT_DB=$(FLOW_DIR)/5_2_route.odb EXTRACT_SPEF=$@)
 
+# Each repair stage (flow/eco_stage.py) edits the routed database, routes the
+# nets it changed, extracts the result and times it again, with timing rounds
+# (flow/eco_timing.tcl) until nothing is missed. A stage with nothing to do
+# passes its input through. Besides the database it writes its extraction
+# and a copy whose guides cover every net, which the next stage starts from.
+ECO_STAGE = $(STAGE_ENV) $(PYTHON) flow/eco_stage.py --threads $(NUM_CORES) --openroad $(OPENROAD)
+
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(call digest,5_3_eco) | libs
-	$(call run_stage,flow/eco.tcl,5_3_eco)
-	$(STAGE_ENV) $(PYTHON) flow/eco_route.py --flow-dir $(FLOW_DIR) --threads $(NUM_CORES) --openroad $(OPENROAD)
+	$(ECO_STAGE) --stage-dir $(FLOW_DIR)/5_3_eco --edit flow/eco.tcl \
+		--input $(FLOW_DIR)/5_2_route.odb --input-spef $(FLOW_DIR)/5_2_route.spef --output $@
 
-# Routed slacks of the repair stage on its own extraction. The routing
-# session's closing lines time the database without its parasitics (see
-# flow/report_eco.tcl); these are the figures to read.
-$(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb $(call digest,5_2_extract) | libs
-	$(call run_stage,flow/extract.tcl,5_3_extract,EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb EXTRACT_SPEF=$@)
-
-report-eco: $(FLOW_DIR)/5_3_eco.spef | libs
+# Routed slacks of the repair stage on its own extraction.
+report-eco: $(FLOW_DIR)/5_3_eco.odb | libs
 	$(call run_stage,flow/report_eco.tcl,report_eco)
 	@grep "^eco:" $(FLOW_DIR)/logs/report_eco.log
 
-# Clock repeaters on the repaired, routed database (flow/eco_clock.tcl), then
-# the repair stage's routing sessions (flow/eco_route.py) on the edited
-# database, in a folder of its own: the sessions read and write their files
-# under the repair stage's names in the folder they are given.
-CLOCK_ECO_DIR = $(FLOW_DIR)/5_4_clock
-$(FLOW_DIR)/5_4_clock.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(call digest,5_4_clock) | libs
-	mkdir -p $(CLOCK_ECO_DIR)/logs $(CLOCK_ECO_DIR)/reports
-	$(call run_stage,flow/eco_clock.tcl,5_4_clock,ECO_CLOCK_DIR=$(CLOCK_ECO_DIR))
-	$(STAGE_ENV) FLOW_DIR=$(CLOCK_ECO_DIR) $(PYTHON) flow/eco_route.py --flow-dir $(CLOCK_ECO_DIR) \
-		--threads $(NUM_CORES) --openroad $(OPENROAD)
-	mv $(CLOCK_ECO_DIR)/5_3_eco.odb $@
+# Clock repeaters on the repaired, routed database (flow/eco_clock.tcl).
+$(FLOW_DIR)/5_4_clock.odb: $(FLOW_DIR)/5_3_eco.odb $(call digest,5_4_clock) | libs
+	$(ECO_STAGE) --stage-dir $(FLOW_DIR)/5_4_clock --edit flow/eco_clock.tcl \
+		--input $< --input-spef $(FLOW_DIR)/5_3_eco.spef --input-guided $(FLOW_DIR)/5_3_eco_guided.odb --output $@
 
-$(FLOW_DIR)/5_4_clock.spef: $(FLOW_DIR)/5_4_clock.odb $(call digest,5_2_extract) | libs
-	$(call run_stage,flow/extract.tcl,5_4_extract,EXTRACT_DB=$(FLOW_DIR)/5_4_clock.odb EXTRACT_SPEF=$@)
-
-# Hold repaired again on the repeater stage's routed database and its
-# extraction (flow/eco_hold.tcl): a repeater moves its registers' clock (run
-# close-d: 29.2 ps later at FF on u_est.u_window.g_entry[1].field_q[0], hold
-# -3.1 ps). The stage starts from that database with the guides of the nets
-# that its sessions did not route copied back from the repair stage's edit
-# (flow/copy_guides.tcl); the repair stage's routing sessions then route the
-# nets it changed, in a folder of its own.
-HOLD_ECO_DIR = $(FLOW_DIR)/5_5_repair
-$(FLOW_DIR)/5_5_repair.odb: $(FLOW_DIR)/5_4_clock.odb $(FLOW_DIR)/5_4_clock.spef $(FLOW_DIR)/5_3_eco.odb $(call digest,5_5_repair) | libs
-	mkdir -p $(HOLD_ECO_DIR)/logs $(HOLD_ECO_DIR)/reports
-	$(call run_stage,flow/copy_guides.tcl,5_5_guides,GUIDES_DB=$(FLOW_DIR)/5_4_clock.odb GUIDES_FROM=$(FLOW_DIR)/5_3_eco_guided.odb GUIDES_OUT=$(HOLD_ECO_DIR)/5_4_clock_guided.odb)
-	$(call run_stage,flow/eco_hold.tcl,5_5_repair,FLOW_DIR=$(HOLD_ECO_DIR) ECO_DB=$(HOLD_ECO_DIR)/5_4_clock_guided.odb ECO_SPEF=$(FLOW_DIR)/5_4_clock.spef)
-	$(STAGE_ENV) FLOW_DIR=$(HOLD_ECO_DIR) $(PYTHON) flow/eco_route.py --flow-dir $(HOLD_ECO_DIR) \
-		--threads $(NUM_CORES) --openroad $(OPENROAD)
-	mv $(HOLD_ECO_DIR)/5_3_eco.odb $@
+# A last timing round on the repeater stage's result. Each stage before it
+# times its own result, so this one normally finds nothing to repair and
+# passes its input through.
+$(FLOW_DIR)/5_5_repair.odb: $(FLOW_DIR)/5_4_clock.odb $(call digest,5_5_repair) | libs
+	$(ECO_STAGE) --stage-dir $(FLOW_DIR)/5_5_repair --edit flow/eco_timing.tcl \
+		--input $< --input-spef $(FLOW_DIR)/5_4_clock.spef --input-guided $(FLOW_DIR)/5_4_clock_guided.odb --output $@
 
 FINAL_FROM ?= 5_5_repair
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(call digest,6_final) | libs

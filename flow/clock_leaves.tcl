@@ -198,12 +198,14 @@ proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}
 # Long clock nets split
 # Where the wire, not the driver, sets the slew, the loads are cut in two
 # halves along the longer side of their box, and the half farther from the
-# driver gets a BUFx16f of its own at its centre. The cell is made in the
+# driver gets a driver of its own at its centre: a copy of a buffer driver on
+# the same input, or a BUFx16f behind a clock gate. The cell is made in the
 # database: insert_buffer refuses once parasitics are estimated (EST-0104).
-# That half is then clocked one buffer later, which the balancing below and
-# the timing repair after the tree allow for. The caller legalizes.
-# A net whose loads span more than its class's bound is split too, in
-# rounds until none is left. Leaves are routed on M2-M5, and in run close-a
+# A BUFx16f in series clocks its half one buffer later: in a first tree,
+# splitting trunk nets so, in three rounds, spread the register groups'
+# mean arrivals at SS from 38 to 77 ps (run tree-e). The caller legalizes.
+# A net whose loads span more than its class's bound is split too, in up
+# to three rounds. Leaves are routed on M2-M5, and in run close-a
 # a leaf of 11 flops over 119 um met the target on placement parasitics and
 # gave 118.5 ps at TT once routed. Trunk nets had no bound until run
 # clean-b, where eight buffers behind a warp clock gate, over 103 um, read
@@ -297,8 +299,19 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
         set far $high
         lassign [list $high_x $high_y] far_x far_y
       }
-      set buffer [odb::dbInst_create $block $master clkbuf_${prefix}_$split]
-      $buffer setLocation [expr {$far_x - [$master getWidth] / 2}] [expr {$far_y - [$master getHeight] / 2}]
+      # A buffer driver is copied beside the far half and fed from its own
+      # input, so both halves keep their depth; a gate's net gets a buffer.
+      set driver [$driver_pin getInst]
+      set input [clock_input_pin $driver]
+      if {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL"} {
+        set cell [$driver getMaster]
+        set feed [$input getNet]
+      } else {
+        set cell $master
+        set feed $net
+      }
+      set buffer [odb::dbInst_create $block $cell clkbuf_${prefix}_$split]
+      $buffer setLocation [expr {$far_x - [$cell getWidth] / 2}] [expr {$far_y - [$cell getHeight] / 2}]
       $buffer setPlacementStatus PLACED
       set branch [odb::dbNet_create $block clknet_${prefix}_$split]
       $branch setSigType CLOCK
@@ -307,7 +320,7 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
         $pin disconnect
         $pin connect $branch
       }
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $branch
       incr split
     }

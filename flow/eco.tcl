@@ -55,9 +55,17 @@ size_clock_drivers 60.0 3 {}
 # The margins are small: the wires that stay keep their parasitics, and the
 # rerouted nets are short.
 repair_design -slew_margin 10 -cap_margin 10
+set cells [cell_masters $block]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
-repair_design -slew_margin 10 -cap_margin 10
+
+# Slew is repaired again only when the timing repairs changed a cell. After
+# repairs that changed nothing, on the final database of run rebuild-c, this
+# second repair_design stopped with RSZ-0074 on a net that no stage had
+# touched.
+if {[cell_masters $block] ne $cells} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 legalize_changed $block $before
 lassign [changed_nets $block $before] touched boxes

@@ -21,6 +21,14 @@ proc cell_nets {inst} {
   return $nets
 }
 
+proc cell_masters {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    lappend cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
 proc cell_snapshot {block} {
   set before [dict create]
   foreach inst [$block getInsts] {

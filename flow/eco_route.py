@@ -16,13 +16,15 @@ another session:
   short against a net that kept its wires was left after 64 passes: the
   router moves no wire of such a net.
 
-At most --attempts sessions run. Any other failure, a DRT-1231 line that
+An empty list of nets passes the edited database through unchanged. At
+most --attempts sessions run. Any other failure, a DRT-1231 line that
 names no pin or names a cell already named, or a violation report that
 cannot be read ends the stage with an error.
 """
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -80,6 +82,12 @@ def main():
             open(path, "w").close()
         if os.path.exists(partial):
             os.remove(partial)
+    nets = os.path.join(args.flow_dir, "5_3_eco_nets.txt")
+    guided = os.path.join(args.flow_dir, "5_3_eco_guided.odb")
+    if not args.keep and not open(nets).read().split():
+        shutil.copyfile(guided, os.path.join(args.flow_dir, "5_3_eco.odb"))
+        print("eco_route: no net to route, the edited database passes through unchanged")
+        return 0
     cells = open(extra).read().split()
     again_lines = [line for line in open(again).read().splitlines() if line.strip()]
     continuing = os.path.exists(partial)

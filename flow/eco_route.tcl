@@ -109,6 +109,9 @@ if {$continuing} {
 } else {
   set routed [dict create]
   foreach name [read_names $flow_dir/5_3_eco_nets.txt] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco_route: no net $name (5_3_eco_nets.txt)"
+    }
     dict set routed $name 1
   }
   check {[dict size $routed] > 0} "the repair stage names the nets it changed ([dict size $routed])"

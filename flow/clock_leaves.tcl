@@ -198,19 +198,19 @@ proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}
 # Long clock nets split
 # Where the wire, not the driver, sets the slew, the loads are cut in two
 # halves along the longer side of their box, and the half farther from the
-# driver gets a driver of its own at its centre: a copy of a buffer driver on
-# the same input, or a BUFx16f behind a clock gate. The cell is made in the
-# database: insert_buffer refuses once parasitics are estimated (EST-0104).
-# A BUFx16f in series clocks its half one buffer later: in a first tree,
-# splitting trunk nets so, in three rounds, spread the register groups'
-# mean arrivals at SS from 38 to 77 ps (run tree-e). The caller legalizes.
-# A net whose loads span more than its class's bound is split too, in up
-# to three rounds. Leaves are routed on M2-M5, and in run close-a
-# a leaf of 11 flops over 119 um met the target on placement parasitics and
-# gave 118.5 ps at TT once routed. Trunk nets had no bound until run
-# clean-b, where eight buffers behind a warp clock gate, over 103 um, read
-# 88.4 ps at SS on the routed wires after meeting the target on placement
-# parasitics.
+# driver gets a driver of its own at its centre. That is a copy of a buffer
+# driver on the same input, or a BUFx16f behind a clock gate or the port's
+# buffer. The cell is made in the database: insert_buffer refuses once
+# parasitics are estimated (EST-0104). A BUFx16f in series clocks its half
+# one buffer later: in a first tree, splitting trunk nets so, in three
+# rounds, spread the register groups' mean arrivals at SS from 38 to 77 ps
+# (run tree-e). The caller legalizes.
+# A net whose loads span more than its class's bound is split too, in
+# rounds. Leaves are routed on M2-M5, and in run close-a a leaf of 11 flops
+# over 119 um met the target on placement parasitics and gave 118.5 ps at TT
+# once routed. Trunk nets had no bound until run clean-b, where eight
+# buffers behind a warp clock gate, over 103 um, read 88.4 ps at SS on the
+# routed wires after meeting the target on placement parasitics.
 proc load_span {net} {
   set xs {}
   set ys {}
@@ -254,8 +254,8 @@ proc centre {loads} {
   return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
-# leaf_um and trunk_um bound the span of a net with at least four loads;
-# 0 leaves the class unbounded.
+# leaf_um and trunk_um bound the span of a net with at least two loads
+# behind a buffer or four behind a gate; 0 leaves the class unbounded.
 proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix split} {leaf_um 0} {trunk_um 0} {rounds 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
@@ -278,7 +278,11 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
           lappend loads [list {*}[pin_location $pin] $pin]
         }
       }
-      if {[llength $loads] < 4} {
+      set driver [$driver_pin getInst]
+      set input [clock_input_pin $driver]
+      set copy [expr {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL"
+        && [leaf_driver [$input getNet]] ne "NULL"}]
+      if {[llength $loads] < ($copy ? 2 : 4)} {
         continue
       }
       set xs [lmap load $loads {lindex $load 0}]
@@ -301,9 +305,7 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
       }
       # A buffer driver is copied beside the far half and fed from its own
       # input, so both halves keep their depth; a gate's net gets a buffer.
-      set driver [$driver_pin getInst]
-      set input [clock_input_pin $driver]
-      if {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL"} {
+      if {$copy} {
         set cell [$driver getMaster]
         set feed [$input getNet]
       } else {

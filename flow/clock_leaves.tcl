@@ -254,8 +254,11 @@ proc centre {loads} {
   return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
-# leaf_um and trunk_um bound the span of a net with at least two loads
-# behind a buffer or four behind a gate; 0 leaves the class unbounded.
+# leaf_um and trunk_um bound the span of a net of four loads or more; 0
+# leaves the class unbounded. Nets of two or three loads are the builder's
+# own trunk segments, buffered every 50 um: split by copying, in run tree-g,
+# their long wires moved up to the nets above and the worst load slew at SS
+# rose to 119.1 ps.
 proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix split} {leaf_um 0} {trunk_um 0} {rounds 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
@@ -282,7 +285,7 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
       set input [clock_input_pin $driver]
       set copy [expr {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL"
         && [leaf_driver [$input getNet]] ne "NULL"}]
-      if {[llength $loads] < ($copy ? 2 : 4)} {
+      if {[llength $loads] < 4} {
         continue
       }
       set xs [lmap load $loads {lindex $load 0}]

@@ -211,9 +211,13 @@ proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}
 # once routed. Trunk nets had no bound until run clean-b, where eight
 # buffers behind a warp clock gate, over 103 um, read 88.4 ps at SS on the
 # routed wires after meeting the target on placement parasitics.
-proc load_span {net} {
+proc load_span {net {extra {}}} {
   set xs {}
   set ys {}
+  if {$extra ne {}} {
+    lappend xs [lindex $extra 0]
+    lappend ys [lindex $extra 1]
+  }
   foreach pin [$net getITerms] {
     lassign [$pin getAvgXY] found x y
     if {!$found} {
@@ -281,13 +285,13 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
           lappend loads [list {*}[pin_location $pin] $pin]
         }
       }
+      if {[llength $loads] < 4} {
+        continue
+      }
       set driver [$driver_pin getInst]
       set input [clock_input_pin $driver]
       set copy [expr {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL"
         && [leaf_driver [$input getNet]] ne "NULL"}]
-      if {[llength $loads] < 4} {
-        continue
-      }
       set xs [lmap load $loads {lindex $load 0}]
       set ys [lmap load $loads {lindex $load 1}]
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
@@ -307,7 +311,13 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
         lassign [list $high_x $high_y] far_x far_y
       }
       # A buffer driver is copied beside the far half and fed from its own
-      # input, so both halves keep their depth; a gate's net gets a buffer.
+      # input, so both halves keep their depth, unless that would stretch
+      # the net above beyond the trunk bound; otherwise the half gets a
+      # buffer. In run tree-h a copy on the register tree's top net of three
+      # loads took it to 135 um and 99.4 ps at SS.
+      if {$copy && $trunk_um > 0 && [load_span [$input getNet] [list $far_x $far_y]] > $trunk_um} {
+        set copy 0
+      }
       if {$copy} {
         set cell [$driver getMaster]
         set feed [$input getNet]

@@ -198,13 +198,15 @@ proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}
 # Long clock nets split
 # Where the wire, not the driver, sets the slew, the loads are cut in two
 # halves along the longer side of their box, and the half farther from the
-# driver gets a driver of its own at its centre. That is a copy of a buffer
-# driver on the same input, or a BUFx16f behind a clock gate or the port's
-# buffer. The cell is made in the database: insert_buffer refuses once
-# parasitics are estimated (EST-0104). A BUFx16f in series clocks its half
-# one buffer later: in a first tree, splitting trunk nets so, in three
-# rounds, spread the register groups' mean arrivals at SS from 38 to 77 ps
-# (run tree-e). The caller legalizes.
+# driver gets a copy of a buffer driver at its centre, fed from the same
+# net, so that both halves keep their depth. Behind a clock gate or the
+# port's buffer, or where the copy would stretch the net above beyond the
+# trunk bound, each half gets a BUFx16f instead. The cells are made in the
+# database: insert_buffer refuses once parasitics are estimated (EST-0104).
+# A BUFx16f on the far half alone clocks it one buffer later: in a first
+# tree, splitting trunk nets so, in three rounds, spread the register
+# groups' mean arrivals at SS from 38 to 77 ps (run tree-e). The caller
+# legalizes.
 # A net whose loads span more than its class's bound is split too, in
 # rounds. Leaves are routed on M2-M5, and in run close-a a leaf of 11 flops
 # over 119 um met the target on placement parasitics and gave 118.5 ps at TT
@@ -270,6 +272,7 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
   for {set round 1} {$round <= $rounds} {incr round} {
     uplevel #0 $refresh
     set before $split
+    set nets 0
     foreach net [clock_nets] {
       set bound [expr {[drives_registers $net] ? $leaf_um : $trunk_um}]
       set wide [expr {$bound > 0 && [load_span $net] > $bound}]
@@ -318,28 +321,36 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
       if {$copy && $trunk_um > 0 && [load_span [$input getNet] [list $far_x $far_y]] > $trunk_um} {
         set copy 0
       }
+      # Without a copy, each half gets a BUFx16f at its centre, so that the
+      # halves stay level and the net is not split again: in run tree-i a
+      # buffer on the far half alone, three rounds running, put a window
+      # bank's clock gate 70 ps behind the others.
       if {$copy} {
-        set cell [$driver getMaster]
-        set feed [$input getNet]
+        set halves [list [list $far $far_x $far_y [$driver getMaster] [$input getNet]]]
       } else {
-        set cell $master
-        set feed $net
+        set near [expr {$far eq $low ? $high : $low}]
+        lassign [centre $near] near_x near_y
+        set halves [list [list $far $far_x $far_y $master $net] [list $near $near_x $near_y $master $net]]
       }
-      set buffer [odb::dbInst_create $block $cell clkbuf_${prefix}_$split]
-      $buffer setLocation [expr {$far_x - [$cell getWidth] / 2}] [expr {$far_y - [$cell getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block clknet_${prefix}_$split]
-      $branch setSigType CLOCK
-      foreach load $far {
-        set pin [lindex $load 2]
-        $pin disconnect
-        $pin connect $branch
+      foreach item $halves {
+        lassign $item group x y cell feed
+        set buffer [odb::dbInst_create $block $cell clkbuf_${prefix}_$split]
+        $buffer setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block clknet_${prefix}_$split]
+        $branch setSigType CLOCK
+        foreach load $group {
+          set pin [lindex $load 2]
+          $pin disconnect
+          $pin connect $branch
+        }
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $branch
+        incr split
       }
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $branch
-      incr split
+      incr nets
     }
-    puts "clock leaves: split round $round, [expr {$split - $before}] long clock nets split"
+    puts "clock leaves: split round $round, $nets long clock nets split, [expr {$split - $before}] buffers added"
     if {$split == $before} {
       break
     }

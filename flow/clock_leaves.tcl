@@ -200,26 +200,23 @@ proc size_clock_drivers {target rounds {refresh {estimate_parasitics -placement}
 # halves along the longer side of their box, and the half farther from the
 # driver gets a copy of a buffer driver at its centre, fed from the same
 # net, so that both halves keep their depth. Behind a clock gate or the
-# port's buffer, or where the copy would stretch the net above beyond the
-# trunk bound, each half gets a BUFx16f instead. The cells are made in the
-# database: insert_buffer refuses once parasitics are estimated (EST-0104).
-# A BUFx16f on the far half alone clocks it one buffer later: in a first
-# tree, splitting trunk nets so, in three rounds, spread the register
-# groups' mean arrivals at SS from 38 to 77 ps (run tree-e). The caller
-# legalizes.
+# port's buffer, and in the last round, each half gets a BUFx16f instead, so
+# that the halves stay level and the net is not split again. The cells are
+# made in the database: insert_buffer refuses once parasitics are estimated
+# (EST-0104). Buffers in series on the far half alone, in three rounds,
+# spread the register groups' mean arrivals at SS from 38 to 77 ps (run
+# tree-e), and where every split without a copy buffered both halves, the
+# rounds still stacked two levels on one branch of window and SAD gates
+# (run tree-j). The caller legalizes.
 # A net whose loads span more than its class's bound is split too, in
 # rounds. Leaves are routed on M2-M5, and in run close-a a leaf of 11 flops
 # over 119 um met the target on placement parasitics and gave 118.5 ps at TT
 # once routed. Trunk nets had no bound until run clean-b, where eight
 # buffers behind a warp clock gate, over 103 um, read 88.4 ps at SS on the
 # routed wires after meeting the target on placement parasitics.
-proc load_span {net {extra {}}} {
+proc load_span {net} {
   set xs {}
   set ys {}
-  if {$extra ne {}} {
-    lappend xs [lindex $extra 0]
-    lappend ys [lindex $extra 1]
-  }
   foreach pin [$net getITerms] {
     lassign [$pin getAvgXY] found x y
     if {!$found} {
@@ -313,18 +310,12 @@ proc split_clock_nets {target {refresh {estimate_parasitics -placement}} {prefix
         set far $high
         lassign [list $high_x $high_y] far_x far_y
       }
-      # A buffer driver is copied beside the far half and fed from its own
-      # input, so both halves keep their depth, unless that would stretch
-      # the net above beyond the trunk bound; otherwise the half gets a
-      # buffer. In run tree-h a copy on the register tree's top net of three
-      # loads took it to 135 um and 99.4 ps at SS.
-      if {$copy && $trunk_um > 0 && [load_span [$input getNet] [list $far_x $far_y]] > $trunk_um} {
+      # The last round copies no driver, since the net above it would not
+      # be checked again: in run tree-h a copy in a fourth round took the
+      # register tree's top net to 135 um and 99.4 ps at SS.
+      if {$round == $rounds} {
         set copy 0
       }
-      # Without a copy, each half gets a BUFx16f at its centre, so that the
-      # halves stay level and the net is not split again: in run tree-i a
-      # buffer on the far half alone, three rounds running, put a window
-      # bank's clock gate 70 ps behind the others.
       if {$copy} {
         set halves [list [list $far $far_x $far_y [$driver getMaster] [$input getNet]]]
       } else {

@@ -154,12 +154,12 @@ set_propagated_clock [all_clocks]
 # tree, about 1.2 times slower at its worst pin (run signoff-drt), keeps the
 # 70 ps limit at SS.
 # Spans are bounded at 60 um for leaves and 70 um for trunk nets, in up to
-# five rounds, since a copied driver adds a load to the net above it. On the
+# four rounds, since a copied driver adds a load to the net above it. On the
 # routed wires of run rebuild-c the trunk nets over 100 um read up to 55.6 ps
 # at SS, and the worst of them read 88.4 ps in run clean-b, whose route of
 # the same tree differed.
 size_clock_drivers 55.0 3
-if {[split_clock_nets 55.0 {estimate_parasitics -placement} split 60.0 70.0 5] > 0} {
+if {[split_clock_nets 55.0 {estimate_parasitics -placement} split 60.0 70.0 4] > 0} {
   size_clock_drivers 55.0 3
 }
 

@@ -588,16 +588,32 @@ then moves each leaf buffer that stands more than 10 um from the centre of its
 sinks to that centre, sizes up the drivers whose loads see more than 55 ps at
 SS on placement parasitics, and splits nets that are still over it. The 55 ps
 target keeps the routed tree, about 1.2 times slower at its worst pin, within
-the 70 ps limit.
+the 70 ps limit. A net of four or more loads is split as well when its loads
+span more than 60 um (a leaf net) or 70 um (a trunk net), in up to five
+rounds. Each split cuts the loads in two halves across the longer side of
+their box, and the half farther from the driver gets a driver at its
+centre: a copy of a buffer driver, fed from the same net, so that both
+halves keep their depth, or a ``BUFx16f`` behind a clock gate or the port's
+buffer. The trunk bound came from the clean rebuild of run ``clean-b``,
+where a trunk net of eight buffers over 103 um behind a warp clock gate read
+88.4 ps at SS on the routed wires, after it had met the target on placement
+parasitics.
 
 On the routed wires, two later stages see the clock slew that the routed
 wires give. The repair stage (``flow/eco.tcl``) sizes up each clock driver
 whose loads see more than 60 ps at SS on the extracted wires, and the clock
 repeater stage (``flow/eco_clock.tcl``) puts a ``BUFx8`` half way between a
 leaf driver and any register clock pin still over 63 ps at SS (60 ps at TT).
-A repeater makes its registers' clock later, so a hold stage
-(``flow/eco_hold.tcl``) repairs hold once more on the repeater stage's
-extraction, with the repair stage's 5 ps margin at FF.
+
+Each of the three repair stages (repair, clock repeater, timing) runs through
+``flow/eco_stage.py``. The stage edits the routed database, routes the nets it
+changed, extracts the result and times it again at SS and FF. Where setup at
+SS or hold at either corner is under 2 ps, or any slew or capacitance limit
+is broken, a timing round (``flow/eco_timing.tcl``) repairs them with 5 ps
+margins and is routed and extracted in turn, up to three rounds. A stage
+that finds nothing to repair passes its input through unchanged. The last
+stage is a timing round on the repeater stage's result, which normally has
+nothing left to do.
 
 These steps change arrivals after the builder has balanced the tree, so the
 tree is balanced once more as its last step. The registers of each clock net

@@ -9,31 +9,8 @@ source [file dirname [info script]]/eco_edit.tcl
 # extracted from the routed wires. Only new, resized and moved cells are
 # placed again, and only the nets whose pins changed lose their wires, so the
 # router routes those alone and keeps every other wire.
-load_stage $::env(ECO_DB)
-set ::clock_tree_built 1
-read_mode_sdc func
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_dont_use_cells
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
-set_macro_extension 2
-# estimates for the nets that the repair makes
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
+open_routed $::env(ECO_DB) $::env(ECO_SPEF)
 set block [ord::get_db_block]
-
-# parasitics of the routed wires, extracted in a session of their own
-# (flow/extract.tcl)
-# The extractor re-encodes the wires that it reads: on the routed database of
-# run clean-a it changed the shapes of 5,135 of the first 20,000 nets, as
-# read back through the wire iterator. Runs eco-b and eco-c extracted in this
-# session before routing, and the router found 1.29 million violations in
-# one batch of its first pass.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 report_misses "before repair"
 set before [cell_snapshot $block]

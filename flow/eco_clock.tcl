@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/leaf_guides.tcl
 source [file dirname [info script]]/clock_leaves.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # Clock repeaters on the repaired, routed database
 # A register clock pin whose slew at SS on the extracted wires is over
@@ -16,21 +17,9 @@ set target 63.0
 set repeater_cell BUFx8_ASAP7_75t_L
 set group_um 10.0
 
-load_stage $::env(ECO_DB)
-set ::clock_tree_built 1
-read_mode_sdc func
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_dont_use_cells
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
-set_macro_extension 2
+open_routed $::env(ECO_DB) $::env(ECO_SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 global_route -start_incremental
 

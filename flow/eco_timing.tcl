@@ -13,23 +13,8 @@ source [file dirname [info script]]/eco_edit.tcl
 # no clock net: that is the repeater stage's work.
 #   ECO_DB    routed database with the guides of every net
 #   ECO_SPEF  its extraction
-load_stage $::env(ECO_DB)
-set ::clock_tree_built 1
-read_mode_sdc func
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_dont_use_cells
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
-set_macro_extension 2
-# estimates for the nets that the repair makes
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
+open_routed $::env(ECO_DB) $::env(ECO_SPEF)
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 report_misses "before the timing round"
 set trigger 2e-12

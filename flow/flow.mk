@@ -60,8 +60,11 @@ libs:
 	$(PYTHON) flow/grade_libs.py --jobs $(NUM_CORES) \
 		--source $(FLOW_HOME)/platforms/asap7/lib/NLDM --dest $(LIB_COPY)
 
+# The flow's rule for the netlist and its SDC is not a grouped target, so
+# under a parallel make it ran synthesis twice at once, and one run read the
+# other's half-written mem.json. It runs serially.
 define synthesize
-$(ORFS_MAKE) synth
+$(ORFS_MAKE) -j1 synth
 $(call run_stage,flow/report_synth.tcl,1_report_synth)
 @cat $(FLOW_DIR)/reports/synth_count.txt
 endef

@@ -101,6 +101,16 @@ rebuild-c           3      hold stage          +9.8      0         +5.1       0 
 rebuild-c           3      sign-off (PASS)     +9.8      0         +5.1       n/a       0     12,775       ``rebuild_c.rst``
 handoff-rebuild-c   3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
 release-c           3      release sign-off    +9.8      0         +5.1       n/a       0     12,775       ``rebuild_c.rst``
+clean-b             3      sign-off (FAIL)     -7.7      -19.2     +4.8       n/a       0     n/a          ``tree_split.rst``
+tree-e              3      clock tree          n/a       n/a       n/a        n/a       n/a   n/a          ``tree_split.rst``
+tree-f              3      clock tree          n/a       n/a       n/a        n/a       n/a   n/a          ``tree_split.rst``
+tree-g              3      clock tree          stopped   stopped   n/a        n/a       n/a   n/a          ``tree_split.rst``
+tree-h              3      clock tree          n/a       n/a       n/a        n/a       n/a   n/a          ``tree_split.rst``
+tree-i              3      clock tree          n/a       n/a       n/a        n/a       n/a   n/a          ``tree_split.rst``
+tree-j              3      clock tree          n/a       n/a       n/a        n/a       n/a   n/a          ``tree_split.rst``
+tree-k              3      clock tree          +19.1     0         +3.9       n/a       n/a   n/a          ``tree_split.rst``
+passthrough-a       3      repair stages       +9.8      0         +5.1       n/a       n/a   n/a          ``passthrough.rst``
+route-bounded       gcd    detailed route      n/a       n/a       n/a        n/a       n/a   n/a          ``route_bounded_trial.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -218,3 +228,12 @@ in the same clone on that layout, and run ``release-c`` is ``signoff run
 signoff/mce.toml --release`` in a clean clone of commit ``1b5071a`` (the
 record added) on the same build folder: SIGNOFF PASS with the record, 29
 checks passed.
+
+Run ``clean-b`` is ``make NUM_CORES=12 signoff`` in a clean clone of release
+1.0 on another build host of the same kind; its figures are those of that
+host's logs, and the tree record gives its cause. Runs ``tree-e`` to
+``tree-k`` each rebuilt only the tree stage of the clean rebuild of release
+1.0.1 and were stopped once read, apart from ``tree-k``, whose tree that
+rebuild kept (its figures are the tree repair's, ``4_cts.rpt``). Run
+``passthrough-a`` ran the repair stages by hand on ``rebuild-c``'s final
+database, and run ``route-bounded`` ran on the flow's small example block.

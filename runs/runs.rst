@@ -111,6 +111,8 @@ tree-j              3      clock tree          n/a       n/a       n/a        n/
 tree-k              3      clock tree          +19.1     0         +3.9       n/a       n/a   n/a          ``tree_split.rst``
 passthrough-a       3      repair stages       +9.8      0         +5.1       n/a       n/a   n/a          ``passthrough.rst``
 route-bounded       gcd    detailed route      n/a       n/a       n/a        n/a       n/a   n/a          ``route_bounded_trial.rst``
+route-bounded-m6    gcd    detailed route      n/a       n/a       n/a        n/a       n/a   n/a          ``route_bounded_trial.rst``
+grt-k               3      global route        +21.4     0         +5.0       0         n/a   n/a          ``tree_split.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -236,4 +238,9 @@ host's logs, and the tree record gives its cause. Runs ``tree-e`` to
 1.0.1 and were stopped once read, apart from ``tree-k``, whose tree that
 rebuild kept (its figures are the tree repair's, ``4_cts.rpt``). Run
 ``passthrough-a`` ran the repair stages by hand on ``rebuild-c``'s final
-database, and run ``route-bounded`` ran on the flow's small example block.
+database, and runs ``route-bounded`` and ``route-bounded-m6`` (with the M6
+tracks moved) ran on the flow's small example block. Run ``grt-k`` is the
+global route of the clean rebuild on ``tree-k``'s tree; it was stopped in
+the detailed route because the placer had left the buffers of
+``m_axi_awaddr`` 95 um from their pins (168.8 ps of port slew at SS), and
+detailed placement now moves every port buffer beside its pin.

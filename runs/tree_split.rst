@@ -68,3 +68,14 @@ parasitics is 59.5 ps, at the three loads of the warp ``span_clk`` gate
 (``ICGx5``, 75 um). Nets of two or three loads are left to the builder,
 which buffers its trunk every 50 um. Whether the routed tree meets 70 ps at
 every pin is for the clean rebuild's sign-off to show.
+
+The global route on ``tree-k``'s tree (run ``grt-k``, 19.5 minutes) had no
+overflow, setup +21.4 ps at SS, hold +5.0 ps at FF and 1,643 hold buffers in
+all, against +21.2 ps, +5.0 ps and 2,080 in run ``rebuild-b``. Its report
+also listed four ports over the 150 ps slew limit at SS, the worst
+``m_axi_awaddr[31]`` at 168.8 ps. The placer had left each of their port
+buffers beside its register, 95 um from its pin (``output389`` at x = 60.4
+um for a pin at x = 155.6 um), where ``rebuild-b``'s buffers stood at their
+pins with the long wire on their inputs. Detailed placement now moves every
+port buffer beside its pin before the slew repair (805 buffers, commit
+``947a705``), and the rebuild went on from placement.

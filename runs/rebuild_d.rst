@@ -1,0 +1,84 @@
+Run rebuild-d: release 1.0.1 from an empty build folder
+=======================================================
+
+Release 1.0 did not rebuild. Run ``clean-b``, ``make NUM_CORES=12 signoff``
+in a clean clone of release 1.0 on another build host of the same kind,
+routed differently from run ``rebuild-c`` at the same thread count (29,537
+violations after the first detailed routing pass against 29,438), and its
+chain failed three times:
+
+- The clock repeater stage found no register clock pin over its target and
+  stopped with ``FAIL: a register clock pin over 63.0 ps at SS gets a
+  repeater (0)``.
+- The repair stage's edit and reroute took the forward window banks' write
+  data from +5.0 to -7.6 ps at SS, and no later stage repaired setup.
+  Sign-off read -7.7 ps at ``g_bank[7].u_fwd.u_macro/wd_in[25]``, a path of
+  0.796 ns from the entry word count through eight buffers.
+- The project's clock slew check read 88.4 ps at SS on the loads of a
+  103 um trunk net behind a warp clock gate.
+
+Release 1.0.1 changes three things at their causes. The window's refill
+entries shift their beat down a word at every write, so that the banks'
+write data come from registers through one 2:1 select on the entries' own
+registers (commit ``f7a6d3e``; ``runs/mutants.rst`` for the function checks
+on it). The tree stage bounds the span of trunk nets at 70 um as well as
+leaf nets at 60 um (``runs/tree_split.rst``). The three repair stages run
+through one driver that passes a stage's input through when there is
+nothing to repair and times each stage's routed, extracted result again,
+with timing rounds until setup and hold are met (``runs/passthrough.rst``).
+Detailed placement also moves each port buffer beside its pin, after the
+first global route of this rebuild found the ``m_axi_awaddr`` buffers 95 um
+from their pins.
+
+Run ``rebuild-d`` is ``make NUM_CORES=12 signoff SIGNOFF_ARGS=--record`` in
+a clean clone with an empty build folder and an empty home folder, on the
+project's build host. Synthesis and global placement ran from commit
+``dd18580``; the clone was brought forward as the tree stage and the
+placement fix were made, and make started again at the first stage whose
+inputs had changed, so that every stage kept ran from inputs equal to those
+of the commit it names below. Every stage ran at 12 threads.
+
+Stages
+------
+
+======================  ===========  ============================================
+Stage                   Time         Result
+======================  ===========  ============================================
+Libraries, synthesis    3.6 min      78,458 instances, 14,380 flops (commit
+                                     ``dd18580``)
+Floorplan               31 s
+Placement with scan     7.9 min
+Detailed placement      73 s         805 port buffers moved beside their pins;
+                                     setup +60.4 ps at SS, hold -16.4 ps at FF
+                                     (SRAM write data, left to the tree);
+                                     12,002.9 um2, 58.04% (commit ``947a705``)
+Clock tree              308 s        95 nets split; register groups 370.7 to
+                                     411.9 ps at SS (commit ``05dfbdc``)
+Tree repair             102 s        2,067 clock buffers, 1,207 hold buffers;
+                                     setup +19.1 ps at SS, hold +4.1 ps at FF
+Global route            18.1 min     0 overflow; 1,626 hold buffers in all;
+                                     setup +20.5 ps at SS, hold +5.0 ps at FF
+Detailed route          48 min       7 passes: 28,874, 3,531, 2,169, 52, 6, 6,
+                                     0 violations; 965,736 vias; peak 32.0 GB
+Repair stage, edit      179 s        before: setup +38.3 ps at SS, hold -1.4 ps
+                                     at FF (a scan input); 111 cells added,
+                                     1,403 nets to route
+======================  ===========  ============================================
+
+The window banks' write data at the global route
+------------------------------------------------
+
+``flow/report_sram_timing.tcl`` on the global route's parasitics, worst
+input setup at SS and hold at FF of each group of window banks:
+
+=======================  ==============================  ==============================
+Window banks             ``rebuild-c`` (release 1.0)     ``rebuild-d``
+=======================  ==============================  ==============================
+Forward, input setup     +27.1 to +116.5 ps              +116.7 to +215.8 ps
+Backward, input setup    +45.0 to +127.4 ps              +52.9 to +157.3 ps
+Forward, input hold      +15.9 to +84.2 ps               +25.3 to +46.0 ps
+Backward, input hold     +22.3 to +43.2 ps               +7.1 to +37.7 ps
+=======================  ==============================  ==============================
+
+In ``rebuild-c`` the routing and repairs took the worst forward bank from
++27.1 ps here to +9.8 ps at sign-off, and in ``clean-b`` to -7.7 ps.

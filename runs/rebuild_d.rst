@@ -60,10 +60,34 @@ Global route            18.1 min     0 overflow; 1,626 hold buffers in all;
                                      setup +20.5 ps at SS, hold +5.0 ps at FF
 Detailed route          48 min       7 passes: 28,874, 3,531, 2,169, 52, 6, 6,
                                      0 violations; 965,736 vias; peak 32.0 GB
-Repair stage, edit      179 s        before: setup +38.3 ps at SS, hold -1.4 ps
-                                     at FF (a scan input); 111 cells added,
-                                     1,403 nets to route
+Repair stage            96 min       edit 179 s: before, setup +38.3 ps at SS,
+                                     hold -1.4 ps at FF (a scan input); 111
+                                     cells added, 1,403 nets to route; four
+                                     routing sessions, 79 min (DRT-1231 on
+                                     ``u_sched.pending[29]``/SE; 5 violations
+                                     left after 24 passes; DRT-1231 on
+                                     ``g_bank[1].u_bwd.u_macro/addr_in[1]``;
+                                     clean); extraction 52 s; timing round:
+                                     setup +38.0 ps at SS, hold +4.4 ps at FF,
+                                     nothing to repair
+Clock repeater stage    2.1 min      no register clock pin over 63 ps at SS;
+                                     input passed through
+Timing stage            2.2 min      setup +38.0 ps at SS, hold +4.4 ps at FF,
+                                     no slew or capacitance violation; input
+                                     passed through
+Final, fill, GDS        1 min
 ======================  ===========  ============================================
+
+The repair stage's edit and reroute moved setup at SS from +38.3 to
++38.0 ps, where ``clean-b``'s moved it from +5.0 to -7.6 ps, and the
+clock repeater and timing stages each passed their input through with the
+lines of ``runs/passthrough.rst``::
+
+  eco: nothing to repair, no register clock pin over 63.0 ps at SS
+  eco_stage: 5_4_clock.odb: nothing to repair, the input passes through unchanged (build/flow/lanes3/5_3_eco.odb)
+  eco: setup 38.0 ps, hold 4.4 ps, 0 slew and 0 capacitance violations
+  eco: nothing to repair
+  eco_stage: 5_5_repair.odb: nothing to repair, the input passes through unchanged (build/flow/lanes3/5_4_clock.odb)
 
 The window banks' write data at the global route
 ------------------------------------------------

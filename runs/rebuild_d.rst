@@ -106,3 +106,72 @@ Backward, input hold     +22.3 to +43.2 ps               +7.1 to +37.7 ps
 
 In ``rebuild-c`` the routing and repairs took the worst forward bank from
 +27.1 ps here to +9.8 ps at sign-off, and in ``clean-b`` to -7.7 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/mce.toml -j 8 --record`` took 39 minutes after the
+GDS (``rtl`` last, at 2,311 s)::
+
+  SIGNOFF PASS mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ==============  ==============
+Figure                            rebuild-d       rebuild-c
+================================  ==============  ==============
+Setup, func, SS                   +38.0 ps        +9.8 ps
+Hold, FF / TT / SS                +4.4 / +9.7 /   +5.1 / +10.4 /
+                                  +17.7 ps        +20.2 ps
+Port registers' arrival, SS       34.7 ps         24.2 ps
+Register clock pin slew, TT       46.6 ps         39.7 ps
+Data slew, SS                     140.3 ps        135 ps
+Mean clock arrival, port          349.4 / 252.5   349.4 / 253.4
+registers, SS / TT / FF           / 204.7 ps      / 206.2 ps
+IR drop, VDD / VSS                1.36 / 1.44%    1.45 / 1.44%
+Power, workload at TT             137.0 mW        137.04 mW
+Cell area                         12,815.6 um2    12,775.2 um2
+Wire                              702,422 um      689,063 um
+Synthesized cells                 78,438          77,786
+================================  ==============  ==============
+
+The worst setup path at SS runs from ``u_axi_rd.read_index[0]`` to
+``u_est.u_sad.g_next[1].row_q[20]``; the window banks' write data are no
+longer near it. ``flow/report_sram_timing.tcl`` on the final database and
+sign-off's extraction:
+
+=======================  ==============================
+Window banks             rebuild-d, signed off
+=======================  ==============================
+Forward, input setup     +124.1 to +225.9 ps
+Backward, input setup    +66.4 to +142.9 ps
+Forward, input hold      +33.9 to +57.5 ps
+Backward, input hold     +15.2 to +46.1 ps
+=======================  ==============================
+
+The project's checks, run by the same target after the sign-off:
+
+==========================  ========  ===========================================
+Check                       Result    Figure
+==========================  ========  ===========================================
+Scan shift (``scan-sim``)   pass      32 of 32 chains, 14,380 flops, longest 457
+Four-state (``xprop-sim``)  pass      14 of 14 control outputs known
+Clock slew                  pass      66.7 ps at SS (``clkbuf_split_62/A``), 53.4
+                                      ps at TT, 53.1 ps at FF; 0 of 19,010 pins
+                                      over 70 ps
+Clock layers                fail      1,439 shapes on 137 trunk and 72 leaf nets
+                                      (``signoff/pending``)
+SLVT                        pass      3.16%
+Utilization                 pass      56.28% at the floorplan, 60.12% routed
+Outline, floorplan          pass
+==========================  ========  ===========================================
+
+``make report-clock-detours`` on the detailed route's wires found 5 of
+2,305 clock nets over 1.5 times their half perimeter plus 10 um, 254 um
+over their spans in all (``rebuild-c``: 10 nets, 515 um). The worst clock
+tree pin is the input of a split buffer at 66.7 ps, under the limit but
+above ``rebuild-c``'s 55.6 ps.
+
+The chain took about 4 hours on the project's build host: 3 h 12 min from
+synthesis to the GDS for the stages kept (2 h 7 min of it in the detailed
+route and the repair stage's routing sessions), 39 min of sign-off and
+10 min of checks. The tree and placement stages that were started again
+took about 35 min more. The record is commit ``3f6e3a2``.

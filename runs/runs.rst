@@ -113,6 +113,14 @@ passthrough-a       3      repair stages       +9.8      0         +5.1       n/
 route-bounded       gcd    detailed route      n/a       n/a       n/a        n/a       n/a   n/a          ``route_bounded_trial.rst``
 route-bounded-m6    gcd    detailed route      n/a       n/a       n/a        n/a       n/a   n/a          ``route_bounded_trial.rst``
 grt-k               3      global route        +21.4     0         +5.0       0         n/a   n/a          ``tree_split.rst``
+rebuild-d           3      detailed placement  +60.4     0         -16.4      n/a       n/a   12,003       ``rebuild_d.rst``
+rebuild-d           3      clock tree          +19.1     0         +4.1       n/a       n/a   n/a          ``rebuild_d.rst``
+rebuild-d           3      global route        +20.5     0         +5.0       0         n/a   n/a          ``rebuild_d.rst``
+rebuild-d           3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``rebuild_d.rst``
+rebuild-d           3      repair, routed      +38.0     0         +4.4       0         0     n/a          ``rebuild_d.rst``
+rebuild-d           3      clock repeater      +38.0     0         +4.4       0         0     n/a          ``rebuild_d.rst``
+rebuild-d           3      timing stage        +38.0     0         +4.4       0         0     n/a          ``rebuild_d.rst``
+rebuild-d           3      sign-off (PASS)     +38.0     0         +4.4       n/a       0     12,816       ``rebuild_d.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -244,3 +252,9 @@ global route of the clean rebuild on ``tree-k``'s tree; it was stopped in
 the detailed route because the placer had left the buffers of
 ``m_axi_awaddr`` 95 um from their pins (168.8 ps of port slew at SS), and
 detailed placement now moves every port buffer beside its pin.
+
+Run ``rebuild-d`` is ``make NUM_CORES=12 signoff SIGNOFF_ARGS=--record`` in
+a clean clone with an empty build folder and home folder, brought forward
+to commit ``947a705`` as the tree stage and the port buffers were fixed;
+make started again at the first stage whose inputs had changed. It gave
+SIGNOFF PASS for release 1.0.1.

@@ -681,52 +681,59 @@ Source-tile ring          70.1, 71.5 ps    +196.7 ps       +22.7 ps
 The corner-turn memories, whose write data come straight from the slicer's
 staging row, keep the least hold slack. The forward window banks hold about 10 ps more hold
 slack than setup slack, so a later branch there would even the two sides.
+With the write data from registers, on the signed-off layout of release
+1.0.1 (run ``rebuild-d``, sign-off's extraction), the worst input setup of
+the window banks is +124.1 ps (forward) and +66.4 ps (backward) at SS, and
+the worst input hold +33.9 and +15.2 ps at FF.
 
-Tree figures of runs close-a and rebuild-c
+Tree figures of runs close-a and rebuild-d
 ------------------------------------------
 
 The arrivals are the tree stage's, from the ``clk`` port to the clock pins on
 placement parasitics at SS (``make report-tree``); the rest are from the
-routed layout. The tree of ``rebuild-c`` was built in run ``rebuild-a``,
-whose tree stage gave the figures of ``close-b`` to the tenth of a
-picosecond (the same tree stage, with leaf nets split for span and chains in
-tree order); the repair, repeater and hold stages of ``rebuild-c`` changed
-it on the routed wires.
+routed layout. The tree of ``rebuild-d`` (release 1.0.1) bounds trunk nets
+at 70 um as well as leaves at 60 um (run ``tree-k``); its repair stage
+changed hold on the routed wires, and its repeater and timing stages found
+nothing to do.
 
 ==========================================  ======================  ======================
-Figure                                      Run ``close-a``         Run ``rebuild-c``
+Figure                                      Run ``close-a``         Run ``rebuild-d``
 ==========================================  ======================  ======================
-Clock buffers at the tree stage             2,197, 591 of them      2,333
-                                            delay cells of the
+Clock buffers at the tree stage             2,197, 591 of them      2,067 after the tree
+                                            delay cells of the      repair, 95 nets split
                                             last balance
 Clock gates on ``clk``                      136                     136
-Arrival at the clk registers, SS (tree      395.9 to 456.7 ps       64.3 ps spread
-stage)                                      (60.8 ps spread;        (``close-b``)
-                                            154.6 ps before the
+Arrival at the clk registers, SS (tree      395.9 to 456.7 ps       398.8 to 455.9 ps
+stage)                                      (60.8 ps spread;        (57.1 ps spread,
+                                            154.6 ps before the     ``tree-k``)
                                             balance)
-Mean clock arrival at the port              n/a                     clk 349.4 / 253.4 /
-registers, SS / TT / FF (sign-off)                                  206.2 ps, pclk 179.4 /
-                                                                    127.9 / 103.0 ps
-Port registers' arrival from the mean       within 50 ps at every   24.2 ps clk, 10.9 ps
+Mean clock arrival at the port              n/a                     clk 349.4 / 252.5 /
+registers, SS / TT / FF (sign-off)                                  204.7 ps, pclk 174.6 /
+                                                                    124.5 / 100.5 ps
+Port registers' arrival from the mean       within 50 ps at every   34.7 ps clk, 10.8 ps
 (sign-off, SS)                              corner                  pclk
-Clock skew (sign-off's figure)              n/a                     73.5 ps
-Hold buffers                                1,720 at the tree       1,792 at the tree
-                                            stage, 2,179 in all     stage, 2,080 after
-                                                                    global route, 59 in
-                                                                    the repair stage, 17
-                                                                    in the hold stage
-Clock nets, routed                          1,176 trunk (111 into   1,295 trunk (113 into
-                                            clock gates), 1,271     clock gates), 1,289
+Hold buffers                                1,720 at the tree       1,207 at the tree
+                                            stage, 2,179 in all     stage, 1,626 after
+                                                                    global route, 111
+                                                                    cells in the repair
+                                                                    stage
+Clock nets, routed                          1,176 trunk (111 into   1,013 trunk (110 into
+                                            clock gates), 1,271     clock gates), 1,292
                                             leaf                    leaf
-Clock wire                                  14,632.8 um trunk on    14,841.4 um trunk on
-                                            M6-M7, 30,161.2 um      M6-M7, 30,299.3 um
+Clock wire                                  14,632.8 um trunk on    15,619.7 um trunk on
+                                            M6-M7, 30,161.2 um      M6-M7, 30,473.4 um
                                             leaf on M2-M5           leaf on M2-M5
-Shapes off their layers                     1,253 on 125 trunk and  1,358 on 140 trunk and
-                                            49 leaf nets            48 leaf nets
-Worst register clock pin slew, routed       118.5 ps at TT (4 pins  39.7 ps at TT
+Shapes off their layers                     1,253 on 125 trunk and  1,439 on 137 trunk and
+                                            49 leaf nets            72 leaf nets
+Worst register clock pin slew, routed       118.5 ps at TT (4 pins  46.6 ps at TT
                                             of one leaf net)        (sign-off)
-Worst clock tree pin slew, routed           123.6 ps at SS          55.6 ps at SS
+Worst clock tree pin slew, routed           123.6 ps at SS          66.7 ps at SS
 ==========================================  ======================  ======================
+
+Release 1.0's tree (run ``rebuild-c``) gave a 64.3 ps spread at the tree
+stage, port registers 24.2 ps from the mean, 1,358 shapes off their layers
+and a worst tree pin of 55.6 ps at SS, whose net, 103 um long, read 88.4 ps
+in the clean rebuild of run ``clean-b``.
 
 Two limits were not met by this tree. One leaf net of the window entry
 registers drives ten flops spread over 112 um, which gave four clock pins
@@ -735,8 +742,8 @@ every leaf net whose loads span more than 60 um; on the routed layout of run
 ``close-c`` one register clock pin was left at 67.8 ps at TT (a register 81
 um from the rest of its split net), and in run ``close-d`` a repeater half
 way along that wire took it to 29.9 ps at SS. The detailed router leaves the
-corrected guides on many clock nets (1,358 shapes off their layers on 140
-trunk and 48 leaf nets in ``rebuild-c``, 1,548 in ``release-a``), so the
+corrected guides on many clock nets (1,439 shapes off their layers on 137
+trunk and 72 leaf nets in ``rebuild-d``, 1,358 in ``rebuild-c``), so the
 layer rule is not held.
 Routed alone on free tracks before the signal nets, the clock nets still
 left 1,127 shapes off their layers (run ``rebuild-a``), and the signal

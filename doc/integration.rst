@@ -11,8 +11,8 @@ interrupt. The function, the registers and the memory formats are given in
 the MCE block specification and the MCE interface specification. This
 document gives what the SoC needs to place, connect, time and test the block.
 
-The block is signed off (SIGNOFF PASS, run ``rebuild-c``, and with the
-release bars, run ``release-c``). One rule of the
+The block is signed off at release 1.0.1 (SIGNOFF PASS, run ``rebuild-d``,
+a rebuild from an empty build folder). One rule of the
 plan is not met: the clock wires are not kept to their layers (see Known
 limitations). Every figure below names the run that made it.
 
@@ -65,17 +65,16 @@ their drops add. The block's own drop, from ideal supplies at its M9 pins, is:
 ======  ==================  =======================================  =============
 Rail    Drop                Worst point                              Run
 ======  ==================  =======================================  =============
-VDD     1.45% (10.1 mV)     an SRAM clock buffer in the backward     ``rebuild-c``
-                            window channel (161.1, 107.7 um)
-VSS     1.44% (10.1 mV)     an SRAM clock buffer in the backward     ``rebuild-c``
-                            window channel (169.8, 108.0 um)
+VDD     1.36% (9.5 mV)      forward window bank 1 (11.6, 97.2 um)    ``rebuild-d``
+VSS     1.44% (10.1 mV)     an SRAM clock buffer in the backward     ``rebuild-d``
+                            window channel (161.1, 84.2 um)
 ======  ==================  =======================================  =============
 
 The SoC grid must therefore hold its own drop to the block's M9 pins within
-0.55% on VDD and 0.56% on VSS. The block's figures rest on the assumed SRAM
+0.64% on VDD and 0.56% on VSS. The block's figures rest on the assumed SRAM
 powers of the specification (48.0 mW in all), since the SRAM views carry none,
-so they are estimates. The power of the workload run is 137.04 mW at TT, 110.10 mW of it
-in the SRAMs (run ``rebuild-c``).
+so they are estimates. The power of the workload run is 137.0 mW at TT (run
+``rebuild-d``).
 
 Clocks
 ======
@@ -95,13 +94,13 @@ clock pin against that arrival:
 ===============================  ==========  ==========  ==========  =============
 Mean arrival at port registers   SS          TT          FF          Run
 ===============================  ==========  ==========  ==========  =============
-``clk``                          349.4 ps    253.4 ps    206.2 ps    ``rebuild-c``
-``pclk``                         179.4 ps    127.9 ps    103.0 ps    ``rebuild-c``
+``clk``                          349.4 ps    252.5 ps    204.7 ps    ``rebuild-d``
+``pclk``                         174.6 ps    124.5 ps    100.5 ps    ``rebuild-d``
 ===============================  ==========  ==========  ==========  =============
 
-The port registers' arrivals lie within 24.2 ps of the mean at SS for
-``clk`` (``u_axi_rd.rdata_in[141]`` at the far end) and 10.9 ps for
-``pclk``, against 50 ps that the port budgets allow (run ``rebuild-c``). The
+The port registers' arrivals lie within 34.7 ps of the mean at SS for
+``clk`` (``u_axi_wr.bresp_in[0]`` at the far end) and 10.8 ps for
+``pclk``, against 50 ps that the port budgets allow (run ``rebuild-d``). The
 Liberty models carry the block's own clock insertion delay to the port
 registers (run ``handoff-rebuild-c``, ``runs/model_check.rst``).
 
@@ -174,13 +173,13 @@ of a chain inverts the data that it passes on.
 ==========  ==========  ===============  =============
 Chains      Clock       Flops a chain    Run
 ==========  ==========  ===============  =============
-0 to 29     ``clk``     456 or 457       ``rebuild-c``
-30, 31      ``pclk``    338              ``rebuild-c``
+0 to 29     ``clk``     456 or 457       ``rebuild-d``
+30, 31      ``pclk``    338              ``rebuild-d``
 ==========  ==========  ===============  =============
 
 Both clocks shift at 100 MHz, and no chain changes clock. The project's shift
 simulation (``make scan-sim``) passed every chain end to end on the routed
-netlist of run ``rebuild-c``. The order of the flops on each chain is written by
+netlist of run ``rebuild-d``. The order of the flops on each chain is written by
 the flow at each build, so test patterns are generated from the hand-off
 netlist of the same build.
 
@@ -248,8 +247,8 @@ The SRAM views of the kit are typical only and carry no power, so these
 figures are estimates:
 
 - every setup and hold figure of a path that starts or ends at an SRAM, which
-  includes the window banks' write data, the worst setup path of run
-  ``rebuild-c``,
+  includes the window banks' write data (+66.4 ps at SS at worst in run
+  ``rebuild-d``),
 - the SRAM clock-to-output time (218 ps before derates) and the 50 ps setup
   and hold of the SRAM inputs, which the timing models pass on,
 - the IR drop, which rests on the assumed SRAM powers,
@@ -258,16 +257,15 @@ figures are estimates:
 Known limitations
 =================
 
-- The clock layers are not kept on the routed layout: in run ``rebuild-c``,
-  1,358 wire shapes on 140 trunk and 48 leaf nets are off their layers
+- The clock layers are not kept on the routed layout: in run ``rebuild-d``,
+  1,439 wire shapes on 137 trunk and 72 leaf nets are off their layers
   (trunk on M6-M7, leaves on M2-M5). The SoC's own routing is not affected,
   since the abstract blocks M1 to M8 over the whole die.
-- Setup has +9.8 ps and hold +5.1 ps of margin inside the block at the
-  sign-off corners (run ``rebuild-c``); the worst setup path ends at an SRAM
-  input, so it rests on the typical-only SRAM view. Flat timing of the SoC
+- Setup has +38.0 ps and hold +4.4 ps of margin inside the block at the
+  sign-off corners (run ``rebuild-d``). Flat timing of the SoC
   with the block's netlist and parasitics can read hold inside the block a
   few picoseconds worse than the block's own sign-off does, against that
-  5.1 ps; where the SoC times the block flat, check hold there at FF.
+  4.4 ps; where the SoC times the block flat, check hold there at FF.
 - Each output block is warped with its own vector (design review R11), so a
   part of an object that moves into blocks whose vector is zero is not drawn.
   The planned change is described in the specification under Known

@@ -102,7 +102,7 @@ The port registers' arrivals lie within 34.7 ps of the mean at SS for
 ``clk`` (``u_axi_wr.bresp_in[0]`` at the far end) and 10.8 ps for
 ``pclk``, against 50 ps that the port budgets allow (run ``rebuild-d``). The
 Liberty models carry the block's own clock insertion delay to the port
-registers (run ``handoff-rebuild-c``, ``runs/model_check.rst``).
+registers (run ``handoff-rebuild-d``, ``runs/model_check.rst``).
 
 Resets
 ======
@@ -187,8 +187,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the routed database under
-``build/handoff``. Run ``handoff-rebuild-c`` built every view below from the
-signed-off layout of run ``rebuild-c``, in a clean checkout of the release
+``build/handoff``. Run ``handoff-rebuild-d`` built every view below from the
+signed-off layout of run ``rebuild-d``, in a clean checkout of the release
 commit (``runs/model_check.rst``).
 
 ====================  =======================================================

@@ -244,3 +244,80 @@ obstructions on M4 and M5. The constraint files were read where
 installed path. The ports ``clk``, ``pclk``, ``rst_n``, ``presetn``,
 ``field_start`` and ``scan_en`` are outside the compared groups. There is no
 model of the shift mode and none at TT.
+
+Views of release 1.0.1: run handoff-rebuild-d
+---------------------------------------------
+
+Run ``handoff-rebuild-d`` is ``make -j2 NUM_CORES=2 handoff`` in a clean
+clone of commit ``3f6e3a2`` (the record of run ``rebuild-d``,
+``rebuild_d.rst``) on that run's final database and GDS, with an empty
+``build/handoff``, started beside the release run; then ``make
+model-check-handoff`` at SS and at FF, ``make model-check-handoff-broken``
+and ``make handoff-broken``, one after the other, at 2 threads. The views
+took 7 minutes and the four checks 5. Every check of the views passed: 834
+ports with pins, the supplies on M9 only, obstructions over the die on M1
+to M8 and none on M9 over the supply pins; both written constraint files
+read without an error or a warning and matched the project's constraints
+(func 841 items, shift 19,390, none different); two runs of the grade
+script gave the same files, with the content of the build's copies.
+
+The model check at SS::
+
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  Group      Figure                 Ports  Flat (ps)  Model (ps)  Difference  Largest at one port    Verdict
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  AXI read   setup                  262    -9.0       -10.0       -1.0        -1.5 m_axi_rdata[49]   within
+  AXI read   hold                   262    284.3      284.3       +0.0        +0.6 m_axi_rdata[79]   within
+  AXI read   clock-to-output        47     592.9      593.5       +0.6        +0.7 m_axi_arcache[0]  within
+  AXI read   early clock-to-output  47     449.3      449.9       +0.6        +0.7 m_axi_araddr[5]   within
+  AXI write  setup                  6      75.6       74.3        -1.3        -1.3 m_axi_wready      within
+  AXI write  hold                   6      240.8      241.0       +0.2        +0.5 m_axi_bvalid      within
+  AXI write  clock-to-output        338    658.7      659.4       +0.7        +1.1 m_axi_awaddr[39]  within
+  AXI write  early clock-to-output  338    426.2      427.0       +0.7        +0.9 m_axi_wdata[97]   within
+  APB        setup                  49     584.5      580.8       -3.7        -4.0 pstrb[2]          within
+  APB        hold                   49     124.4      124.7       +0.2        +0.5 paddr[6]          within
+  APB        clock-to-output        34     385.8      386.7       +0.9        +0.9 prdata[13]        within
+  APB        early clock-to-output  34     262.2      265.6       +3.4        +3.4 prdata[19]        within
+  irq        clock-to-output        1      344.1      344.5       +0.4        +0.4 irq               within
+  irq        early clock-to-output  1      296.3      299.3       +3.0        +3.0 irq               within
+  scan       setup                  32     66.6       64.2        -2.4        -2.4 scan_in[30]       within
+  scan       hold                   32     291.9      292.1       +0.1        +1.0 scan_in[31]       within
+  scan       clock-to-output        32     612.8      613.3       +0.5        +1.2 scan_out[31]      within
+  scan       early clock-to-output  32     363.3      366.4       +3.1        +3.1 scan_out[30]      within
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+
+and at FF::
+
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  Group      Figure                 Ports  Flat (ps)  Model (ps)  Difference  Largest at one port    Verdict
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  AXI read   setup                  262    -28.5      -29.1       -0.6        -1.0 m_axi_rdata[94]   within
+  AXI read   hold                   262    168.3      168.4       +0.0        +0.3 m_axi_rdata[20]   within
+  AXI read   clock-to-output        47     328.8      328.8       +0.0        +0.3 m_axi_rready      within
+  AXI read   early clock-to-output  47     256.8      257.0       +0.2        +0.4 m_axi_arid[0]     within
+  AXI write  setup                  6      14.9       14.2        -0.7        -0.7 m_axi_wready      within
+  AXI write  hold                   6      167.0      167.5       +0.5        +0.5 m_axi_bresp[0]    within
+  AXI write  clock-to-output        338    361.6      361.9       +0.2        +0.6 m_axi_awaddr[33]  within
+  AXI write  early clock-to-output  338    242.2      242.5       +0.3        +0.5 m_axi_wdata[251]  within
+  APB        setup                  49     302.9      301.6       -1.3        -2.2 pstrb[1]          within
+  APB        hold                   49     77.6       78.1        +0.5        +0.5 paddr[11]         within
+  APB        clock-to-output        34     202.7      203.2       +0.5        +0.5 prdata[13]        within
+  APB        early clock-to-output  34     144.8      146.3       +1.5        +1.8 pslverr           within
+  irq        clock-to-output        1      185.9      186.2       +0.4        +0.4 irq               within
+  irq        early clock-to-output  1      161.8      163.5       +1.7        +1.7 irq               within
+  scan       setup                  32     58.0       57.4        -0.6        -0.7 scan_in[31]       within
+  scan       hold                   32     175.2      176.0       +0.7        +1.2 scan_in[30]       within
+  scan       clock-to-output        32     342.8      343.0       +0.2        +0.8 scan_out[30]      within
+  scan       early clock-to-output  32     209.4      210.7       +1.2        +1.3 scan_out[31]      within
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+
+Every group is within 5 ps at both corners, and the largest difference at
+one port is 4.0 ps (``pstrb[2]``, APB setup at SS). The model without
+``m_axi_rvalid`` and the damaged abstract, constraints and checksums were
+each rejected::
+
+  FAIL: AXI read: m_axi_rvalid has no setup time in the model
+  FAIL: every one of the 834 ports has a pin: psel
+  FAIL: obstruction covers the die on M3: [(0.0, 10.0, 248.67, 165.78)]
+  FAIL: build/handoff/broken/mce_func.sdc sources no script and names no installed path
+  FAIL: func constraints as written match the originals in clocks, set-up warnings and port slack at both corners (1 differ)

@@ -175,3 +175,10 @@ synthesis to the GDS for the stages kept (2 h 7 min of it in the detailed
 route and the repair stage's routing sessions), 39 min of sign-off and
 10 min of checks. The tree and placement stages that were started again
 took about 35 min more. The record is commit ``3f6e3a2``.
+
+Run ``release-d`` is ``signoff run signoff/mce.toml --release --out
+build/signoff_release -j 8`` in a clean clone of commit ``3f6e3a2`` on the
+same build folder, beside the views (``model_check.rst``). It took 44
+minutes::
+
+  SIGNOFF PASS mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -122,6 +122,7 @@ rebuild-d           3      clock repeater      +38.0     0         +4.4       0 
 rebuild-d           3      timing stage        +38.0     0         +4.4       0         0     n/a          ``rebuild_d.rst``
 rebuild-d           3      sign-off (PASS)     +38.0     0         +4.4       n/a       0     12,816       ``rebuild_d.rst``
 handoff-rebuild-d   3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
+release-d           3      release sign-off    +38.0     0         +4.4       n/a       0     12,816       ``rebuild_d.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Run the repair stage's routing sessions (flow/eco_route.tcl).
 
+Each attempt is three OpenROAD sessions, one for each net class (trunk, leaf,
+signal), in that order; the first that fails ends the attempt, and its log
+is read as below.
+
 The first session routes the nets that the repair touched. Two outcomes make
 another session:
 
@@ -92,15 +96,24 @@ def main():
     again_lines = [line for line in open(again).read().splitlines() if line.strip()]
     continuing = os.path.exists(partial)
     for attempt in range(1, args.attempts + 1):
-        log = os.path.join(args.flow_dir, "logs", f"5_3_eco_route_{attempt}.log")
+        # one session a net class (flow/eco_route.tcl); the first that fails
+        # ends the attempt
         env = dict(os.environ, ECO_CONTINUE="1" if continuing else "0")
-        with open(log, "w") as stream:
-            result = subprocess.run(
-                [args.openroad, "-threads", args.threads, "-no_init", "-no_splash",
-                 "-exit", args.script],
-                stdout=stream, stderr=subprocess.STDOUT, env=env)
-        with open(log) as stream:
-            text = stream.read()
+        text = ""
+        for session in ("trunk", "leaf", "signal"):
+            log = os.path.join(args.flow_dir, "logs", f"5_3_eco_route_{attempt}_{session}.log")
+            with open(log, "w") as stream:
+                result = subprocess.run(
+                    [args.openroad, "-threads", args.threads, "-no_init", "-no_splash",
+                     "-exit", args.script],
+                    stdout=stream, stderr=subprocess.STDOUT, env=dict(env, ECO_CLASS=session))
+            with open(log) as stream:
+                text = stream.read()
+            if result.returncode != 0:
+                break
+            if session != "signal" and "written to 5_3_eco_class.odb" not in text:
+                print(f"eco_route: the {session} session ended without writing 5_3_eco_class.odb ({log})")
+                return 1
         kind = "continuing from the partial route" if continuing else "first"
         print(f"eco_route: attempt {attempt} ({kind}) ended with code {result.returncode} ({log})")
         if result.returncode == 0:

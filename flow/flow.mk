@@ -38,10 +38,12 @@ INPUTS_3_place := $(COMMON_TCL) flow/place_detail.tcl flow/report_place.tcl
 INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl
 INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
-INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
+INPUTS_5_2_clock := $(COMMON_TCL) flow/route_clock.tcl flow/leaf_guides.tcl flow/clock_routing.tcl
+INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl flow/clock_routing.tcl
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 ECO_STAGE_INPUTS := $(COMMON_TCL) flow/eco_stage.py flow/eco_common.tcl flow/eco_edit.tcl flow/eco_timing.tcl \
-	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl
+	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl \
+	flow/clock_routing.tcl
 INPUTS_5_3_eco := $(ECO_STAGE_INPUTS) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl
 INPUTS_5_4_clock := $(ECO_STAGE_INPUTS) flow/eco_clock.tcl flow/clock_leaves.tcl
 INPUTS_5_5_repair := $(ECO_STAGE_INPUTS)
@@ -124,8 +126,25 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(call digest,4_cts) | libs
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call digest,5_1_grt) | libs
 	$(call run_stage,flow/route_global.tcl,5_1_grt)
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
-	$(call run_stage,flow/route_detail.tcl,5_2_route)
+# The trunk is routed first, alone, in rounds, and the other nets around its
+# held wires, then the leaf nets left above M5 again in passes bounded to
+# M2-M5 (flow/clock_routing.tcl). Each round or pass is an OpenROAD session
+# of its own.
+$(FLOW_DIR)/5_2_clock.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_clock) | libs
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_0,CLOCK_ROUND=0)
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_1,CLOCK_ROUND=1)
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_2,CLOCK_ROUND=2)
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_3,CLOCK_ROUND=3)
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_4,CLOCK_ROUND=4)
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_5,CLOCK_ROUND=5)
+	cp $(FLOW_DIR)/5_2_clock_5.odb $@
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_clock.odb $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
+	$(call run_stage,flow/route_detail.tcl,5_2_signal,DETAIL_PASS=signal)
+	$(call run_stage,flow/route_detail.tcl,5_2_leaf_1,DETAIL_PASS=leaf_1)
+	$(call run_stage,flow/route_detail.tcl,5_2_leaf_2,DETAIL_PASS=leaf_2)
+	$(call run_stage,flow/route_detail.tcl,5_2_leaf_3,DETAIL_PASS=leaf_3)
+	cp $(FLOW_DIR)/5_2_leaf_3.odb $@
 
 # repair on the routed wires, then fill
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(call digest,5_2_extract) | libs

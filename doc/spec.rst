@@ -647,6 +647,32 @@ layers down (M6 to M4, M7 to M5), and guides of trunk nets on M2 to M5 that
 join no pin are moved up to the trunk layer of their direction, with stacked
 guides where they met a guide that stays.
 
+The detailed router takes guides as a preference, and with M6 as its bottom
+layer it reaches no M1 pin on this kit's tracks. The detailed route
+therefore runs in sessions by net class, each an OpenROAD session of its
+own, since a second ``detailed_route`` in one session writes back the first
+one's wires (``flow/clock_routing.tcl``):
+
+- Trunk (``flow/route_clock.tcl``, rounds 0 to 3): the trunk nets alone,
+  every other net without guides, with M2-M5 covered by obstructions except
+  a window around each trunk pin, its box grown by 1.4 um, and thin strips
+  between the windows of pins that a straight wire could otherwise join.
+  Each later round routes again, alone, the trunk nets that still have a
+  shape below M6 beyond 1.5 um of their own pins, with only their windows
+  open and the other trunk wires held as obstructions.
+- Signal (``flow/route_detail.tcl``, pass ``signal``): every other net on the
+  global route's guides, leaf guides moved down to M4-M5, with the trunk's
+  wires held as obstructions.
+- Leaf (passes ``leaf_1`` to ``leaf_3``): each leaf net above M5 routed again
+  with the router's range M2-M5, the trunk held and every other net keeping
+  its wires.
+
+The repair stages route the nets they changed in the same three classes
+(``flow/eco_route.tcl``). On release 1.0.1's global route the trunk rounds
+left 97 shapes on 28 of 1,013 trunk nets (run ``clkwin-b``,
+``runs/route_windows.rst``); release 1.0.1 itself was routed in one session
+with corrected guides.
+
 SRAM clock branches
 -------------------
 

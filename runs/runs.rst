@@ -123,6 +123,10 @@ rebuild-d           3      timing stage        +38.0     0         +4.4       0 
 rebuild-d           3      sign-off (PASS)     +38.0     0         +4.4       n/a       0     12,816       ``rebuild_d.rst``
 handoff-rebuild-d   3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
 release-d           3      release sign-off    +38.0     0         +4.4       n/a       0     12,816       ``rebuild_d.rst``
+route-windows       n/a    trunk route         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
+route-twice         n/a    detailed route      n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
+clkwin-a            3      trunk route         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
+clkwin-b            3      trunk route         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -260,3 +264,9 @@ a clean clone with an empty build folder and home folder, brought forward
 to commit ``947a705`` as the tree stage and the port buffers were fixed;
 make started again at the first stage whose inputs had changed. It gave
 SIGNOFF PASS for release 1.0.1.
+
+Runs ``route-windows`` and ``route-twice`` ran on the flow's small example
+block. Runs ``clkwin-a`` and ``clkwin-b`` route the block's clock trunk
+alone inside pin windows, on ``rebuild-d``'s global route; their DRC column
+is the router's violations at the end of each session, and no sign-off was
+run on them.

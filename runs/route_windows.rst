@@ -121,3 +121,17 @@ Round    Nets routed   Router violations after         Nets still off   Time
 In round 1 all 212 shapes still off lay in windows of the 78 nets routed in
 that round (185 in another net's window, 27 in the net's own): the nets of
 one dense area use each other's windows.
+
+Changed after these runs, not yet run on the block
+--------------------------------------------------
+
+Two changes to the trunk route came from ``clkwin-b``'s figures and have
+not been run. The strips now stand between any two pins whose windows meet
+and whose gap is at least 0.4 um, of one net or of two: after the rounds,
+2-pin nets whose pins were at most 1.5 um apart had no strip and kept wires
+1.515 to 1.621 um from their pins. And the rounds are now six: rounds 1 and
+2 route every net found off, as above, and rounds 3 to 5 only nets that lie
+apart from each other (no pin of one within 2 um of the other's pin box),
+the rest waiting with their wires held. On ``clkwin-b``'s round 3 result,
+the 28 nets still off fall into seven such sets (10, 7, 4, 4, 1, 1 and 1
+nets), and on round 0's result the 78 into nine.

@@ -665,7 +665,9 @@ one's wires (``flow/clock_routing.tcl``):
   wires held as obstructions.
 - Leaf (passes ``leaf_1`` to ``leaf_3``): each leaf net above M5 routed again
   with the router's range M2-M5, the trunk held and every other net keeping
-  its wires.
+  its wires. Where the router stops on a pin without access point
+  (DRT-1231), that cell's nets are routed in the pass too, and the pass runs
+  again (``flow/route_pass.py``).
 
 The repair stages route the nets they changed in the same three classes
 (``flow/eco_route.tcl``). On release 1.0.1's global route the trunk rounds

@@ -39,7 +39,7 @@ INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/clock_leaves.tcl flow/scan_re
 INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_clock := $(COMMON_TCL) flow/route_clock.tcl flow/leaf_guides.tcl flow/clock_routing.tcl
-INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl flow/clock_routing.tcl
+INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl flow/clock_routing.tcl flow/route_pass.py
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 ECO_STAGE_INPUTS := $(COMMON_TCL) flow/eco_stage.py flow/eco_common.tcl flow/eco_edit.tcl flow/eco_timing.tcl \
 	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl \
@@ -130,21 +130,47 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call digest,5_1_grt) | libs
 # held wires, then the leaf nets left above M5 again in passes bounded to
 # M2-M5 (flow/clock_routing.tcl). Each round or pass is an OpenROAD session
 # of its own.
-$(FLOW_DIR)/5_2_clock.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_clock) | libs
+$(FLOW_DIR)/5_2_clock_0.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_clock) | libs
 	$(call run_stage,flow/route_clock.tcl,5_2_clock_0,CLOCK_ROUND=0)
-	$(call run_stage,flow/route_clock.tcl,5_2_clock_1,CLOCK_ROUND=1)
-	$(call run_stage,flow/route_clock.tcl,5_2_clock_2,CLOCK_ROUND=2)
-	$(call run_stage,flow/route_clock.tcl,5_2_clock_3,CLOCK_ROUND=3)
-	$(call run_stage,flow/route_clock.tcl,5_2_clock_4,CLOCK_ROUND=4)
-	$(call run_stage,flow/route_clock.tcl,5_2_clock_5,CLOCK_ROUND=5)
-	cp $(FLOW_DIR)/5_2_clock_5.odb $@
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_clock.odb $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
+$(FLOW_DIR)/5_2_clock_1.odb: $(FLOW_DIR)/5_2_clock_0.odb $(call digest,5_2_clock) | libs
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_1,CLOCK_ROUND=1)
+
+$(FLOW_DIR)/5_2_clock_2.odb: $(FLOW_DIR)/5_2_clock_1.odb $(call digest,5_2_clock) | libs
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_2,CLOCK_ROUND=2)
+
+$(FLOW_DIR)/5_2_clock_3.odb: $(FLOW_DIR)/5_2_clock_2.odb $(call digest,5_2_clock) | libs
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_3,CLOCK_ROUND=3)
+
+$(FLOW_DIR)/5_2_clock_4.odb: $(FLOW_DIR)/5_2_clock_3.odb $(call digest,5_2_clock) | libs
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_4,CLOCK_ROUND=4)
+
+$(FLOW_DIR)/5_2_clock_5.odb: $(FLOW_DIR)/5_2_clock_4.odb $(call digest,5_2_clock) | libs
+	$(call run_stage,flow/route_clock.tcl,5_2_clock_5,CLOCK_ROUND=5)
+
+$(FLOW_DIR)/5_2_clock.odb: $(FLOW_DIR)/5_2_clock_5.odb
+	cp $< $@
+
+$(FLOW_DIR)/5_2_signal.odb: $(FLOW_DIR)/5_2_clock.odb $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
 	$(call run_stage,flow/route_detail.tcl,5_2_signal,DETAIL_PASS=signal)
-	$(call run_stage,flow/route_detail.tcl,5_2_leaf_1,DETAIL_PASS=leaf_1)
-	$(call run_stage,flow/route_detail.tcl,5_2_leaf_2,DETAIL_PASS=leaf_2)
-	$(call run_stage,flow/route_detail.tcl,5_2_leaf_3,DETAIL_PASS=leaf_3)
-	cp $(FLOW_DIR)/5_2_leaf_3.odb $@
+
+# A leaf pass runs again when the router stops on a pin without access
+# (flow/route_pass.py).
+leaf_pass = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(STAGE_ENV) $(PYTHON) flow/route_pass.py \
+	--flow-dir $(FLOW_DIR) --pass $(1) -- $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	flow/route_detail.tcl
+
+$(FLOW_DIR)/5_2_leaf_1.odb: $(FLOW_DIR)/5_2_signal.odb $(call digest,5_2_route) | libs
+	$(call leaf_pass,leaf_1)
+
+$(FLOW_DIR)/5_2_leaf_2.odb: $(FLOW_DIR)/5_2_leaf_1.odb $(call digest,5_2_route) | libs
+	$(call leaf_pass,leaf_2)
+
+$(FLOW_DIR)/5_2_leaf_3.odb: $(FLOW_DIR)/5_2_leaf_2.odb $(call digest,5_2_route) | libs
+	$(call leaf_pass,leaf_3)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_leaf_3.odb
+	cp $< $@
 
 # repair on the routed wires, then fill
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(call digest,5_2_extract) | libs

@@ -58,6 +58,31 @@ if {$pass eq "signal"} {
   foreach net $off {
     dict set names [$net getName] 1
   }
+  # nets of the cells named by flow/route_pass.py after a DRT-1231
+  set extra_nets {}
+  set extra_file $flow_dir/5_2_${pass}_extra.txt
+  if {[file exists $extra_file]} {
+    set stream [open $extra_file]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      if {$name eq ""} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "route_detail: no cell $name ($extra_file)"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]] ||
+          [dict exists $names [$net getName]]} {
+          continue
+        }
+        dict set names [$net getName] 1
+        lappend extra_nets $net
+      }
+    }
+    close $stream
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} {
       continue
@@ -67,12 +92,15 @@ if {$pass eq "signal"} {
     }
   }
   set held [hold_wires $block $trunk]
-  foreach net $off {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [concat $off $extra_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   copy_missing_guides $block $flow_dir/5_1_grt.odb {} $names
   lower_leaf_guides
-  puts "route_detail: $pass, [llength $off] leaf nets above M5 routed again within M2-M5"
+  puts "route_detail: $pass, [llength $off] leaf nets above M5 routed again within M2-M5, with\
+    [llength $extra_nets] nets of cells whose pins stopped an earlier try"
   set_routing_layers -signal M2-M5 -clock M2-M5
 }
 if {$failures > 0} {

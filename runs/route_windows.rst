@@ -122,6 +122,22 @@ In round 1 all 212 shapes still off lay in windows of the 78 nets routed in
 that round (185 in another net's window, 27 in the net's own): the nets of
 one dense area use each other's windows.
 
+Round 3's layer check: 97 shapes on 28 trunk nets (37 M5-M6 vias, 32 M5
+wires, 23 on M4 or its vias, 4 on M3, 1 on M2), trunk 16,393.9 um on M6-M7
+and 1,491.6 um of pin access below, farthest 1.499 um beyond a pin.
+
+The signal pass around the held trunk (make, ``5_2_signal``) ended with no
+violation: 30,277, 3,880, 2,391, 40, 7, 7 and 0 after each pass, in 48 min
+19 s; every trunk net kept its wires, and 69 leaf nets were above M5. The
+first leaf pass stopped after about 7 minutes of its first pass on a pin
+that kept its wires::
+
+  [ERROR DRT-1231] Pin u_wrp.u_warp.u_ring_even.rd_data\[33\]$_DFF_P_/SE does not have access point
+
+The repair stages meet the same error and route that cell's nets again
+(``flow/eco_route.py``); the leaf passes now do the same
+(``flow/route_pass.py``).
+
 Changed after these runs, not yet run on the block
 --------------------------------------------------
 

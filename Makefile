@@ -38,7 +38,11 @@ TEST_FUNCTION_JOBS ?= 5
 
 test:
 	@$(MAKE) --no-print-directory -k -j 6 --output-sync=target NUM_CORES=$(TEST_FLOW_CORES) \
-		FUNCTION_JOBS=$(TEST_FUNCTION_JOBS) model-check function-ci ci-flow early
+		FUNCTION_JOBS=$(TEST_FUNCTION_JOBS) model-check function-ci ci-flow early flow-unit
+
+# unit tests of flow code that runs without a layout
+flow-unit:
+	tclsh flow/tests/clock_windows_test.tcl
 
 # whole sign-off of the routed block, then the project's own checks; every
 # part runs, and any failure fails the target. SIGNOFF_ARGS=--record writes
@@ -50,4 +54,4 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k scan-sim xprop-sim checks || status=1; \
 	exit $$status
 
-.PHONY: help function-ci early picture test signoff
+.PHONY: help function-ci early picture test signoff flow-unit

@@ -62,13 +62,18 @@ proc leaf_guide_nets {block {want leaf}} {
   return [expr {$want eq "leaf" ? $leaves : $trunk}]
 }
 
-proc lower_leaf_guides {} {
+# With a list of nets, their guides are lowered instead: the signal nets that
+# a leaf pass routes again, which the router's range M2-M5 would otherwise
+# stop (DRT-0155 on a guide on M6).
+proc lower_leaf_guides {{leaves {}}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set map [dict create M6 [$tech findLayer M4] M7 [$tech findLayer M5]]
   set nets 0
   set guides 0
-  set leaves [leaf_guide_nets $block]
+  if {[llength $leaves] == 0} {
+    set leaves [leaf_guide_nets $block]
+  }
   foreach net $leaves {
     set old {}
     foreach guide [$net getGuides] {

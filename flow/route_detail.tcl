@@ -99,6 +99,9 @@ if {$pass eq "signal"} {
   }
   copy_missing_guides $block $flow_dir/5_1_grt.odb {} $names
   lower_leaf_guides
+  if {[llength $extra_nets] > 0} {
+    lower_leaf_guides $extra_nets
+  }
   puts "route_detail: $pass, [llength $off] leaf nets above M5 routed again within M2-M5, with\
     [llength $extra_nets] nets of cells whose pins stopped an earlier try"
   set_routing_layers -signal M2-M5 -clock M2-M5

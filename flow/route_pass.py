@@ -9,7 +9,7 @@ register in the first leaf pass). As in the repair stages
 runs again. A DRT-1231 line that names no pin or a cell already named, any
 other failure, or more than --attempts sessions end the pass with an error.
 
-Usage: route_pass.py --flow-dir DIR --pass NAME [--attempts N] -- COMMAND...
+Usage: route_pass.py --flow-dir DIR --pass NAME [--attempts N] [--keep] -- COMMAND...
 """
 import argparse
 import os
@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--flow-dir", required=True)
     parser.add_argument("--pass", dest="name", required=True)
     parser.add_argument("--attempts", type=int, default=4)
+    parser.add_argument("--keep", action="store_true",
+                        help="start from the cells named by an earlier run of the pass")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -39,8 +41,9 @@ def main():
         print("route_pass: no command")
         return 1
     extra = os.path.join(args.flow_dir, f"5_2_{args.name}_extra.txt")
-    open(extra, "w").close()
-    cells = []
+    if not args.keep or not os.path.exists(extra):
+        open(extra, "w").close()
+    cells = open(extra).read().split()
     for attempt in range(1, args.attempts + 1):
         log = os.path.join(args.flow_dir, "logs", f"5_2_{args.name}_{attempt}.log")
         with open(log, "w") as stream:

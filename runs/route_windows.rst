@@ -138,6 +138,14 @@ The repair stages meet the same error and route that cell's nets again
 (``flow/eco_route.py``); the leaf passes now do the same
 (``flow/route_pass.py``).
 
+Routed again with that cell's nets, the pass stopped before routing on a
+guide of one of them, which shows that the range is a hard one::
+
+  [ERROR DRT-0155] Guide in net u_wrp.u_warp.u_ring_even.macro_data\[33\] uses layer M6 (12) that is outside the allowed routing range [M2 (4), M5 (10)] with via access on [M1 (2)].
+
+The guides of such nets are now moved down as the leaf guides are (M6 to
+M4, M7 to M5).
+
 Changed after these runs, not yet run on the block
 --------------------------------------------------
 

@@ -159,3 +159,16 @@ apart from each other (no pin of one within 2 um of the other's pin box),
 the rest waiting with their wires held. On ``clkwin-b``'s round 3 result,
 the 28 nets still off fall into seven such sets (10, 7, 4, 4, 1, 1 and 1
 nets), and on round 0's result the 78 into nine.
+
+The first leaf pass, with those guides moved down, stopped again in its
+third pass on another pin that kept its wires::
+
+  [ERROR DRT-1231] Pin u_sched.warp_vec_pitch\[1\]$_SDFF_PN0_/D does not have access point
+
+Its third try (69 leaf nets and the 9 nets of the two cells named) was
+converging slowly when this record was written: 2,442, 607, 471, 442, 431,
+413, 376, 339, 333, 318, 300 and 269 violations after its first twelve
+passes, about 50 minutes in. Most nets keep their wires without guides in
+that session, and the router moves such wires only reluctantly (the repair
+stages met the same in run ``close-b``). No leaf pass has finished, so no
+layer check of a whole detailed route of this flow exists yet.

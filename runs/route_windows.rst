@@ -167,8 +167,8 @@ third pass on another pin that kept its wires::
 
 Its third try (69 leaf nets and the 9 nets of the two cells named) was
 converging slowly when this record was written: 2,442, 607, 471, 442, 431,
-413, 376, 339, 333, 318, 300 and 269 violations after its first twelve
-passes, about 50 minutes in. Most nets keep their wires without guides in
+413, 376, 339, 333, 318, 300, 269, 240, 209, 181 and 166 violations after
+its first sixteen passes, about 65 minutes in. Most nets keep their wires without guides in
 that session, and the router moves such wires only reluctantly (the repair
 stages met the same in run ``close-b``). No leaf pass has finished, so no
 layer check of a whole detailed route of this flow exists yet.

@@ -127,6 +127,8 @@ route-windows       n/a    trunk route         n/a       n/a       n/a        n/
 route-twice         n/a    detailed route      n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
 clkwin-a            3      trunk route         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
 clkwin-b            3      trunk route         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
+clkwin-b            3      signal pass         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
+clkwin-b            3      leaf pass           n/a       n/a       n/a        n/a       open  n/a          ``route_windows.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the

@@ -74,6 +74,11 @@ set_output_delay {*}$apb_io -min 0 [get_ports {scan_out[30] scan_out[31]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn field_start}]
 set_false_path -hold -from [get_ports {rst_n presetn field_start}]
 
+# The reset pins also gate the AXI valid and ready outputs and pready, which
+# must be low from the reset's first edge. The bound above leaves rst_n's gates
+# the AXI output budget; presetn gets one pclk cycle to pready, less its budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready]
+
 # clk and pclk crossings
 # every crossing goes through mce_sync or is data held under a four-phase
 # handshake, so the path is bounded to one core cycle and hold is not checked

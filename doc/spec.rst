@@ -647,11 +647,13 @@ layers down (M6 to M4, M7 to M5), and guides of trunk nets on M2 to M5 that
 join no pin are moved up to the trunk layer of their direction, with stacked
 guides where they met a guide that stays.
 
-The detailed router takes guides as a preference, and with M6 as its bottom
-layer it reaches no M1 pin on this kit's tracks. The detailed route
-therefore runs in sessions by net class, each an OpenROAD session of its
-own, since a second ``detailed_route`` in one session writes back the first
-one's wires (``flow/clock_routing.tcl``):
+The detailed route is one session on these guides
+(``flow/route_detail.tcl``). The detailed router takes guides as a
+preference, so some clock wires leave their layers. With M6 as its bottom
+layer it reaches no M1 pin on this kit's tracks. ``CLOCK_WINDOWS=1`` runs the
+detailed route instead in sessions by net class, each an OpenROAD session of
+its own, since a second ``detailed_route`` in one session writes back the
+first one's wires (``flow/clock_routing.tcl``):
 
 - Trunk (``flow/route_clock.tcl``, rounds 0 to 3): the trunk nets alone,
   every other net without guides, with M2-M5 covered by obstructions except
@@ -660,7 +662,7 @@ one's wires (``flow/clock_routing.tcl``):
   Each later round routes again, alone, the trunk nets that still have a
   shape below M6 beyond 1.5 um of their own pins, with only their windows
   open and the other trunk wires held as obstructions.
-- Signal (``flow/route_detail.tcl``, pass ``signal``): every other net on the
+- Signal (``flow/route_windows.tcl``, pass ``signal``): every other net on the
   global route's guides, leaf guides moved down to M4-M5, with the trunk's
   wires held as obstructions.
 - Leaf (passes ``leaf_1`` to ``leaf_3``): each leaf net above M5 routed again
@@ -669,11 +671,13 @@ one's wires (``flow/clock_routing.tcl``):
   (DRT-1231), that cell's nets are routed in the pass too, and the pass runs
   again (``flow/route_pass.py``).
 
-The repair stages route the nets they changed in the same three classes
-(``flow/eco_route.tcl``). On release 1.0.1's global route the trunk rounds
-left 97 shapes on 28 of 1,013 trunk nets (run ``clkwin-b``,
-``runs/route_windows.rst``); release 1.0.1 itself was routed in one session
-with corrected guides.
+With ``CLOCK_WINDOWS=1`` the repair stages route the nets they changed in
+the same three classes (``flow/eco_route_classes.tcl``), and otherwise in one
+session (``flow/eco_route.tcl``). On release 1.0.1's global route the trunk
+rounds left 97 shapes on 28 of 1,013 trunk nets (run ``clkwin-b``,
+``runs/route_windows.rst``). The sessions by class have not been through
+the repair stages or sign-off, so the released flow keeps the single
+session.
 
 SRAM clock branches
 -------------------

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Run the repair stage's routing sessions (flow/eco_route.tcl).
 
-Each attempt is three OpenROAD sessions, one for each net class (trunk, leaf,
-signal), in that order; the first that fails ends the attempt, and its log
-is read as below.
+Each attempt is one OpenROAD session, or with --classes three, one for each
+net class (trunk, leaf, signal) in that order; the first that fails ends the
+attempt, and its log is read as below.
 
 The first session routes the nets that the repair touched. Two outcomes make
 another session:
@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--threads", required=True)
     parser.add_argument("--attempts", type=int, default=6)
     parser.add_argument("--script", default="flow/eco_route.tcl")
+    parser.add_argument("--classes", action="store_true",
+                        help="route the trunk, leaf and signal nets in sessions of their own")
     parser.add_argument("--keep", action="store_true",
                         help="start from the cells, nets and partial route of an earlier run")
     args = parser.parse_args()
@@ -96,12 +98,13 @@ def main():
     again_lines = [line for line in open(again).read().splitlines() if line.strip()]
     continuing = os.path.exists(partial)
     for attempt in range(1, args.attempts + 1):
-        # one session a net class (flow/eco_route.tcl); the first that fails
-        # ends the attempt
+        # with --classes, one session a net class (flow/eco_route_classes.tcl);
+        # the first that fails ends the attempt
         env = dict(os.environ, ECO_CONTINUE="1" if continuing else "0")
         text = ""
-        for session in ("trunk", "leaf", "signal"):
-            log = os.path.join(args.flow_dir, "logs", f"5_3_eco_route_{attempt}_{session}.log")
+        for session in (("trunk", "leaf", "signal") if args.classes else ("all",)):
+            suffix = f"_{session}" if args.classes else ""
+            log = os.path.join(args.flow_dir, "logs", f"5_3_eco_route_{attempt}{suffix}.log")
             with open(log, "w") as stream:
                 result = subprocess.run(
                     [args.openroad, "-threads", args.threads, "-no_init", "-no_splash",
@@ -111,7 +114,7 @@ def main():
                 text = stream.read()
             if result.returncode != 0:
                 break
-            if session != "signal" and "written to 5_3_eco_class.odb" not in text:
+            if session in ("trunk", "leaf") and "written to 5_3_eco_class.odb" not in text:
                 print(f"eco_route: the {session} session ended without writing 5_3_eco_class.odb ({log})")
                 return 1
         kind = "continuing from the partial route" if continuing else "first"

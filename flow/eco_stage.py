@@ -91,10 +91,11 @@ def edit(args, folder, script, database, spef):
 
 def route_and_extract(args, folder):
     start = time.monotonic()
-    result = subprocess.run(
-        [sys.executable, "flow/eco_route.py", "--flow-dir", folder, "--threads", args.threads,
-         "--openroad", args.openroad],
-        env=session_env(folder))
+    command = [sys.executable, "flow/eco_route.py", "--flow-dir", folder, "--threads", args.threads,
+               "--openroad", args.openroad]
+    if os.environ.get("CLOCK_WINDOWS") == "1":
+        command += ["--script", "flow/eco_route_classes.tcl", "--classes"]
+    result = subprocess.run(command, env=session_env(folder))
     print(f"eco_stage: routing sessions in {folder} took {time.monotonic() - start:.0f} s")
     routed = os.path.join(folder, "5_3_eco.odb")
     if result.returncode != 0 or not os.path.exists(routed):

@@ -39,11 +39,16 @@ INPUTS_4_1_tree := $(COMMON_TCL) flow/cts.tcl flow/clock_leaves.tcl flow/scan_re
 INPUTS_4_cts := $(COMMON_TCL) flow/cts_repair.tcl flow/report_cts.tcl
 INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_clock := $(COMMON_TCL) flow/route_clock.tcl flow/leaf_guides.tcl flow/clock_routing.tcl
-INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl flow/clock_routing.tcl flow/route_pass.py
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 ECO_STAGE_INPUTS := $(COMMON_TCL) flow/eco_stage.py flow/eco_common.tcl flow/eco_edit.tcl flow/eco_timing.tcl \
-	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl \
-	flow/clock_routing.tcl
+	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl
+CLOCK_WINDOWS ?= 0
+ifeq ($(CLOCK_WINDOWS),1)
+INPUTS_5_2_route := $(COMMON_TCL) flow/route_windows.tcl flow/leaf_guides.tcl flow/clock_routing.tcl flow/route_pass.py
+ECO_STAGE_INPUTS += flow/eco_route_classes.tcl flow/clock_routing.tcl
+else
+INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
+endif
 INPUTS_5_3_eco := $(ECO_STAGE_INPUTS) flow/eco.tcl flow/eco_nets.txt flow/clock_leaves.tcl
 INPUTS_5_4_clock := $(ECO_STAGE_INPUTS) flow/eco_clock.tcl flow/clock_leaves.tcl
 INPUTS_5_5_repair := $(ECO_STAGE_INPUTS)
@@ -126,10 +131,14 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(call digest,4_cts) | libs
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call digest,5_1_grt) | libs
 	$(call run_stage,flow/route_global.tcl,5_1_grt)
 
-# The trunk is routed first, alone, in rounds, and the other nets around its
-# held wires, then the leaf nets left above M5 again in passes bounded to
-# M2-M5 (flow/clock_routing.tcl). Each round or pass is an OpenROAD session
-# of its own.
+# The clock wires of the released flow come from one detailed route, on
+# guides raised for the trunk and lowered for the leaves. With
+# CLOCK_WINDOWS=1 the trunk is routed first, alone, in rounds, and the other
+# nets around its held wires, then the leaf nets left above M5 again in
+# passes bounded to M2-M5 (flow/clock_routing.tcl). Each round or pass is an
+# OpenROAD session of its own, and the repair stages route each net class in
+# a session of its own (flow/eco_route_classes.tcl).
+ifeq ($(CLOCK_WINDOWS),1)
 $(FLOW_DIR)/5_2_clock_0.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_clock) | libs
 	$(call run_stage,flow/route_clock.tcl,5_2_clock_0,CLOCK_ROUND=0)
 
@@ -152,13 +161,13 @@ $(FLOW_DIR)/5_2_clock.odb: $(FLOW_DIR)/5_2_clock_5.odb
 	cp $< $@
 
 $(FLOW_DIR)/5_2_signal.odb: $(FLOW_DIR)/5_2_clock.odb $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
-	$(call run_stage,flow/route_detail.tcl,5_2_signal,DETAIL_PASS=signal)
+	$(call run_stage,flow/route_windows.tcl,5_2_signal,DETAIL_PASS=signal)
 
 # A leaf pass runs again when the router stops on a pin without access
 # (flow/route_pass.py).
 leaf_pass = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(STAGE_ENV) $(PYTHON) flow/route_pass.py \
 	--flow-dir $(FLOW_DIR) --pass $(1) -- $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit \
-	flow/route_detail.tcl
+	flow/route_windows.tcl
 
 $(FLOW_DIR)/5_2_leaf_1.odb: $(FLOW_DIR)/5_2_signal.odb $(call digest,5_2_route) | libs
 	$(call leaf_pass,leaf_1)
@@ -171,6 +180,10 @@ $(FLOW_DIR)/5_2_leaf_3.odb: $(FLOW_DIR)/5_2_leaf_2.odb $(call digest,5_2_route) 
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_leaf_3.odb
 	cp $< $@
+else
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call digest,5_2_route) | libs
+	$(call run_stage,flow/route_detail.tcl,5_2_route)
+endif
 
 # repair on the routed wires, then fill
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(call digest,5_2_extract) | libs
@@ -181,7 +194,7 @@ $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(call digest,5_2_extract)
 # (flow/eco_timing.tcl) until nothing is missed. A stage with nothing to do
 # passes its input through. Besides the database it writes its extraction
 # and a copy whose guides cover every net, which the next stage starts from.
-ECO_STAGE = $(STAGE_ENV) $(PYTHON) flow/eco_stage.py --threads $(NUM_CORES) --openroad $(OPENROAD)
+ECO_STAGE = $(STAGE_ENV) CLOCK_WINDOWS=$(CLOCK_WINDOWS) $(PYTHON) flow/eco_stage.py --threads $(NUM_CORES) --openroad $(OPENROAD)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(call digest,5_3_eco) | libs
 	$(ECO_STAGE) --stage-dir $(FLOW_DIR)/5_3_eco --edit flow/eco.tcl \

@@ -18,7 +18,7 @@ source [file dirname [info script]]/clock_routing.tcl
 # round is a session of its own: a second
 # detailed_route in one session wrote back the first one's wires, ignoring
 # a new layer range and new obstructions (run route-twice).
-# The signal route (flow/route_detail.tcl) then holds the trunk's wires and
+# The signal route (flow/route_windows.tcl) then holds the trunk's wires and
 # takes the other nets' guides back from the global route.
 set round $::env(CLOCK_ROUND)
 set block_loaded [expr {$round == 0 ? "$flow_dir/5_1_grt.odb" : "$flow_dir/5_2_clock_[expr {$round - 1}].odb"}]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run one bounded routing pass of the detailed route (flow/route_detail.tcl).
+"""Run one bounded routing pass of the detailed route (flow/route_windows.tcl).
 
 The router can stop with DRT-1231, a pin without access point, on a net that
 keeps its wires through the pass (run clkwin-b: the scan enable pin of a

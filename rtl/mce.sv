@@ -77,6 +77,24 @@ module mce #(
     .rst_n_out (apb_rst_n)
   );
 
+  // port handshakes in reset
+  // The synchronized resets clear the port flops one edge late, so the reset
+  // pins hold the AXI valid and ready outputs and pready low from the moment
+  // they fall (constrained in the SDC, asynchronous inputs).
+  logic pready_q;
+  logic arvalid_q;
+  logic rready_q;
+  logic awvalid_q;
+  logic wvalid_q;
+  logic bready_q;
+
+  assign pready = pready_q & presetn;
+  assign m_axi_arvalid = arvalid_q & rst_n;
+  assign m_axi_rready = rready_q & rst_n;
+  assign m_axi_awvalid = awvalid_q & rst_n;
+  assign m_axi_wvalid = wvalid_q & rst_n;
+  assign m_axi_bready = bready_q & rst_n;
+
   // register file
   logic            cmd_start;
   logic [1:0]      cmd_code;
@@ -122,7 +140,7 @@ module mce #(
     .pwdata        (pwdata),
     .pstrb         (pstrb),
     .prdata        (prdata),
-    .pready        (pready),
+    .pready        (pready_q),
     .pslverr       (pslverr),
     .irq           (irq),
     .cmd_start     (cmd_start),
@@ -322,14 +340,14 @@ module mce #(
     .m_axi_arlen   (m_axi_arlen),
     .m_axi_arcache (m_axi_arcache),
     .m_axi_arprot  (m_axi_arprot),
-    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arvalid (arvalid_q),
     .m_axi_arready (m_axi_arready),
     .m_axi_rid     (m_axi_rid),
     .m_axi_rdata   (m_axi_rdata),
     .m_axi_rresp   (m_axi_rresp),
     .m_axi_rlast   (m_axi_rlast),
     .m_axi_rvalid  (m_axi_rvalid),
-    .m_axi_rready  (m_axi_rready)
+    .m_axi_rready  (rready_q)
   );
 
   // write streams: 0 vector beats, 1 plane words
@@ -364,17 +382,17 @@ module mce #(
     .m_axi_awlen   (m_axi_awlen),
     .m_axi_awcache (m_axi_awcache),
     .m_axi_awprot  (m_axi_awprot),
-    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awvalid (awvalid_q),
     .m_axi_awready (m_axi_awready),
     .m_axi_wdata   (m_axi_wdata),
     .m_axi_wstrb   (m_axi_wstrb),
     .m_axi_wlast   (m_axi_wlast),
-    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wvalid  (wvalid_q),
     .m_axi_wready  (m_axi_wready),
     .m_axi_bid     (m_axi_bid),
     .m_axi_bresp   (m_axi_bresp),
     .m_axi_bvalid  (m_axi_bvalid),
-    .m_axi_bready  (m_axi_bready)
+    .m_axi_bready  (bready_q)
   );
 
   // engines

@@ -194,6 +194,8 @@ module mce_cdc (
   end
 
   // data under the overrun and field handshakes
+  // No reset: a core reset must not change the data while pclk may copy it,
+  // and the copy is taken only after a launch has loaded it.
   logic [15:0] overrun_hold;
   logic [2:0]  field_hold;
   logic        overrun_hold_clk;
@@ -201,32 +203,24 @@ module mce_cdc (
 
   mce_clock_gate u_overrun_hold_gate (
     .clk     (clk),
-    .en      (event_launch[OVERRUN_EVENT] | !rst_n),
+    .en      (event_launch[OVERRUN_EVENT]),
     .test_en (scan_en),
     .gclk    (overrun_hold_clk)
   );
 
   always_ff @(posedge overrun_hold_clk) begin
-    if (!rst_n) begin
-      overrun_hold <= '0;
-    end else begin
-      overrun_hold <= core_overrun_count;
-    end
+    overrun_hold <= core_overrun_count;
   end
 
   mce_clock_gate u_field_hold_gate (
     .clk     (clk),
-    .en      (event_launch[FIELD_EVENT] | !rst_n),
+    .en      (event_launch[FIELD_EVENT]),
     .test_en (scan_en),
     .gclk    (field_hold_clk)
   );
 
   always_ff @(posedge field_hold_clk) begin
-    if (!rst_n) begin
-      field_hold <= '0;
-    end else begin
-      field_hold <= core_field;
-    end
+    field_hold <= core_field;
   end
 
   logic overrun_copy_clk;

@@ -39,6 +39,15 @@ module mce_est_engine #(parameter int LANES = 4) (
   input  logic         vec_bdone
 );
 
+  logic                empty_frame;
+  logic                frame_start;
+  logic                frame_done;
+
+  // a frame with no block ends at its start, since the loop ends would wrap
+  assign empty_frame = start & ~busy & (width == 7'd0 || height == 10'd0);
+  assign frame_start = start & ~empty_frame;
+  assign done = frame_done | empty_frame;
+
   logic                next_load;
   logic [2:0]          next_row;
   logic [1:0]          next_lane;
@@ -93,7 +102,7 @@ module mce_est_engine #(parameter int LANES = 4) (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .start(start),
+    .start(frame_start),
     .cur_base(cur_base),
     .prev_base(prev_base),
     .next_base(next_base),
@@ -101,7 +110,7 @@ module mce_est_engine #(parameter int LANES = 4) (
     .width(width),
     .height(height),
     .busy(busy),
-    .done(done),
+    .done(frame_done),
     .cur_req_valid(cur_req_valid),
     .cur_req_ready(cur_req_ready),
     .cur_req_addr(cur_req_addr),
@@ -207,7 +216,7 @@ module mce_est_engine #(parameter int LANES = 4) (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .begin_frame(start & ~busy),
+    .begin_frame(frame_start & ~busy),
     .vec_base(vec_base),
     .vec_pitch(vec_pitch),
     .width(width),

@@ -218,7 +218,8 @@ module mce_sched (
   logic strobe_last;
   logic strobe_rise;
 
-  mce_sync u_field_start_sync (
+  // a strobe held high through a reset is no rising edge
+  mce_sync #(.RESET_VALUE(1'b1)) u_field_start_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (field_start),
@@ -227,7 +228,7 @@ module mce_sched (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strobe_last <= 1'b0;
+      strobe_last <= 1'b1;
     end else begin
       strobe_last <= strobe_sync;
     end

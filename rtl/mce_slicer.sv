@@ -356,8 +356,9 @@ module mce_slicer (
   always_ff @(posedge clk) begin
     if (rst_n && read_s)
       assert (!low_pending && !high_pending);
+    // the next burst may load while the last beat of the open one is taken
     if (rst_n && burst_request)
-      assert (!pln_req_valid && !burst_open);
+      assert (!pln_req_valid && (!burst_open || (beat_take && beat_count == 3'd7)));
   end
 
 endmodule

@@ -40,9 +40,12 @@ module mce_warp_engine (
 
   logic field_start;
   logic field_done;
+  logic empty_field;
 
-  assign field_start = start && !busy;
-  assign done = field_done;
+  // a frame with no block ends at its start, since the loop ends would wrap
+  assign empty_field = start && !busy && (width == 7'd0 || height == 10'd0);
+  assign field_start = start && !busy && !empty_field;
+  assign done = field_done || empty_field;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

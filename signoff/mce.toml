@@ -124,7 +124,7 @@ reason = "descriptor and attribute registers cannot change while a command write
 scheme = "qualified"
 from = ["u_cdc.overrun_hold", "u_cdc.field_hold"]
 to = ["u_cdc.overrun_count", "u_cdc.field"]
-reason = "the overrun count and field number are held in clk when their event handshake launches and copied into pclk by a clock gate enabled from the synchronized request of the same handshake"
+reason = "the overrun count and field number are held in clk when their event handshake launches, are not reset, so that a core reset leaves them stable, and are copied into pclk by a clock gate enabled from the synchronized request of the same handshake"
 
 # port budgets beyond the specification's functional ones
 [[timing.port]]

@@ -221,6 +221,9 @@ Field start while a field is being warped      The start is counted (``OVERRUN``
                                                pending descriptor.
 Field start with no committed descriptor       The field is warped from the frame register as it stands
                                                (all zero after a core reset).
+Field start or ``START_EST`` with a zero       The frame has no block. The field or estimation makes no
+``WIDTH`` or ``HEIGHT``                        AXI transfer and ends at once, and ``FIELD_DONE`` or
+                                               ``EST_DONE`` is set.
 Command or ``CORE_STATUS`` access while the    Completes with PSLVERR and has no effect.
 core is in reset (``STATUS.CORE_RESET``)
 Core reset while a command write is held       The request is withdrawn and the write completes with

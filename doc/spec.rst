@@ -182,7 +182,8 @@ Vectors are collected eight to a 256-bit beat and written as single-beat bursts
 to ``EST_VEC_BASE + by VEC_PITCH + 32 beat``. A row whose width is not a
 multiple of eight ends with a partial beat whose strobes cover only its vectors.
 The estimation done event is raised once the last write response of the frame
-has returned.
+has returned. A frame with a zero width or height has no block, so its
+estimation makes no AXI transfer and raises the done event at its start.
 
 Warp and slicer
 ===============
@@ -196,7 +197,13 @@ disabled and counts every start, wrapping after 5. The frame descriptor is
 written by software into the pending registers and committed by the
 ``COMMIT_FRAME`` command, which copies it into the core's pending descriptor. A
 counted start of field 0 moves a committed pending descriptor into the frame
-register. Each warp copies the frame register when it starts.
+register. Each warp copies the frame register when it starts. A frame
+register with a zero width or height holds no block, so such a field makes no
+AXI transfer and ends at its start, with the field done event.
+
+The synchronizer and edge register of ``field_start`` reset high, so a strobe
+that is high when the core reset ends starts no field until it falls and
+rises again.
 
 A start that arrives while a field is being warped is counted and flagged (the
 overrun event and the overrun count). The running field completes and the late
@@ -282,7 +289,9 @@ soon as the write completes.
 The core's events (estimation done, field done, field overrun, AXI error) cross
 back by a four-phase handshake each and set interrupt status bits. The overrun
 count travels as data held stable under the overrun handshake, and the number of
-the last started field under a fifth handshake that sets no interrupt bit. The busy bits and ``CTRL.WARP_EN`` cross as single bits
+the last started field under a fifth handshake that sets no interrupt bit. The
+held copies in ``clk`` have no reset, so a core reset cannot change them while
+``pclk`` copies them. The busy bits and ``CTRL.WARP_EN`` cross as single bits
 through ``mce_sync``.
 
 ``field_start`` is synchronized by ``mce_sync`` and edge-detected. It must
@@ -319,7 +328,9 @@ synchronizer stages of the reset in its own domain, the two stages of its copy
 in the other domain (30 ns at ``pclk``) and the withdrawal of a handshake in
 flight. While a domain is in reset, its ports accept no transfer: ``pready``
 stays low during ``presetn``, and the AXI valid and ready outputs stay low during
-``rst_n``.
+``rst_n``. The synchronized reset clears the port registers one edge after
+the pin falls, so each of these outputs is also gated by its reset pin and
+falls with it.
 
 The ``pclk`` copy of the core's reset state comes out of the APB reset
 asserted and clears two ``pclk`` cycles after the APB side leaves reset, and

@@ -11,10 +11,12 @@ interrupt. The function, the registers and the memory formats are given in
 the MCE block specification and the MCE interface specification. This
 document gives what the SoC needs to place, connect, time and test the block.
 
-The block is signed off at release 1.0.1 (SIGNOFF PASS, run ``rebuild-d``,
-a rebuild from an empty build folder). One rule of the
-plan is not met: the clock wires are not kept to their layers (see Known
-limitations). Every figure below names the run that made it.
+Release 1.0.1 is not signed off. Its layout (run ``rebuild-d``, a rebuild
+from an empty build folder) gave SIGNOFF PASS from the sign-off command, but
+the project's clock layer check fails on it, so ``make signoff`` ends with an
+error. On that layout 1,439 wire shapes on 137 trunk and 72 leaf nets are off
+their layers, where the plan keeps the trunk on M6-M7 and the leaves on M2-M5.
+Every figure below names the run that made it.
 
 Pins
 ====
@@ -188,7 +190,7 @@ Hand-off views
 
 ``make handoff`` builds the views from the routed database under
 ``build/handoff``. Run ``handoff-rebuild-d`` built every view below from the
-signed-off layout of run ``rebuild-d``, in a clean checkout of the release
+layout of run ``rebuild-d``, in a clean checkout of the release
 commit (``runs/model_check.rst``).
 
 ====================  =======================================================
@@ -257,10 +259,9 @@ figures are estimates:
 Known limitations
 =================
 
-- The clock layers are not kept on the routed layout: in run ``rebuild-d``,
-  1,439 wire shapes on 137 trunk and 72 leaf nets are off their layers
-  (trunk on M6-M7, leaves on M2-M5). The SoC's own routing is not affected,
-  since the abstract blocks M1 to M8 over the whole die.
+- The clock wires are not kept to their layers, so release 1.0.1 is not
+  signed off (figures at the top of this document). The SoC's own routing is
+  not affected, since the abstract blocks M1 to M8 over the whole die.
 - Setup has +38.0 ps and hold +4.4 ps of margin inside the block at the
   sign-off corners (run ``rebuild-d``). Flat timing of the SoC
   with the block's netlist and parasitics can read hold inside the block a

@@ -69,9 +69,10 @@ Port                   Dir    Width  Function
 ``m_axi_bready``       out    1
 =====================  =====  =====  ==================================================
 
-The W beats of a burst follow its AW request, and bursts are written in the
-order of their AW requests. ``m_axi_awlen`` bits 7 to 3 and ``m_axi_arlen``
-bits 7 to 1 are always zero.
+The first W beat of a burst is presented (``m_axi_wvalid``) no earlier than
+the burst's ``m_axi_awvalid``, and its beats may be transferred before the AW
+handshake. Bursts are written in the order of their AW requests.
+``m_axi_awlen`` bits 7 to 3 and ``m_axi_arlen`` bits 7 to 1 are always zero.
 
 APB4 slave and interrupt
 ------------------------
@@ -110,7 +111,8 @@ Registers
 All registers are 32 bits. Unused bits read as zero and ignore writes.
 ``pstrb`` selects the bytes that a write changes. An access to an address that
 is not listed completes with PSLVERR and has no effect. A write to a read-only
-register is ignored without error.
+register is ignored without error, except during a core reset (see Requests
+that meet).
 
 An address register holds bits 39:8 of a byte address, so every base is
 256-byte aligned. A pitch register holds a byte pitch whose bits 4:0 are zero.
@@ -152,21 +154,30 @@ Offset  Name                Access  Reset        Fields
 0x084   ``FIELD_TIME_B``    RW      0x0000D5AB   [7:0] t(4), [15:8] t(5)
 ======  ==================  ======  ===========  ===============================================
 
-``FIELD`` is the number of the last field that started a warp. ``FRAME_PENDING``
-is set by ``COMMIT_FRAME`` and cleared when a field-0 start takes the descriptor.
-``OVERRUN_COUNT`` counts skipped fields and wraps at 65,536.
+``EST_BUSY`` is 1 from the ``START_EST`` that starts a frame until the frame's
+last write response has returned, and a ``START_EST`` in that time is ignored.
+``WARP_BUSY`` is 1 while a field is being warped, as defined under Field
+sequencing in the MCE block specification. ``FIELD`` is the number of the last
+field that started a warp. ``FRAME_PENDING`` is set by ``COMMIT_FRAME`` and
+cleared when a field-0 start takes the descriptor. ``OVERRUN_COUNT`` counts
+skipped fields and wraps at 65,536.
 
 Commands
 --------
 
 A write to ``CMD`` with one or both bits set is a command. It is held (PREADY
-low) until the core has captured the descriptor and acknowledged, which takes a
-few ``pclk`` cycles. ``START_EST`` captures ``FRAME_SIZE``, the pitches,
+low) until the core has captured the descriptor and acknowledged, which takes
+6 wait states at the rated clocks. Every other access completes without a wait
+state. ``START_EST`` captures ``FRAME_SIZE``, the pitches,
 ``SMOOTH_SAD`` and the ``EST_*`` bases and starts one frame of estimation.
 ``COMMIT_FRAME`` captures ``FRAME_SIZE``, ``PLANE_PITCH``, ``VEC_PITCH``, the
 ``WARP_*`` bases, the field bases and the field times into the core's pending
-descriptor. A write to ``CMD`` with no bit set completes at once and does
-nothing. ``AXI_ATTR`` is captured by every command.
+descriptor. Outside a core reset, a write to ``CMD`` with no bit set completes
+at once and does nothing.
+
+``AXI_ATTR``, captured by every command (an ignored ``START_EST`` too), gives
+the attributes of every later request of both engines. After a core reset they
+are the register's reset value until the first command.
 
 Memory formats
 ==============
@@ -196,6 +207,11 @@ Bits     Field
 The motion is in half-resolution pixels a frame. The vector pitch must be at
 least ``32 ceil(W / 8)`` bytes.
 
+Every read lies inside rows 0 to ``H - 1`` of a luma plane or rows 0 to
+``2H - 1`` of a color plane, within the minimum pitch, or inside vector rows 0
+to ``ceil(H / 8) - 1`` within the minimum vector pitch. ``H`` is
+``FRAME_SIZE.HEIGHT``.
+
 Plane words
 -----------
 
@@ -212,7 +228,7 @@ Case                                           Outcome
 APB write to a descriptor register while its   Allowed. The engine uses the values captured by its last
 engine runs                                    command; the new values count from the next command.
 ``START_EST`` while an estimation runs         The command is acknowledged and ignored; the running frame
-                                               completes. ``CORE_STATUS.EST_BUSY`` tells software when to
+(``EST_BUSY``)                                 completes. ``CORE_STATUS.EST_BUSY`` tells software when to
                                                start.
 ``COMMIT_FRAME`` while a commit is pending      The new descriptor replaces the pending one.
 Field start while a field is being warped      The start is counted (``OVERRUN``, ``OVERRUN_COUNT``), the
@@ -224,10 +240,15 @@ Field start with no committed descriptor       The field is warped from the fram
 Field start or ``START_EST`` with a zero       The frame has no block. The field or estimation makes no
 ``WIDTH`` or ``HEIGHT``                        AXI transfer and ends at once, and ``FIELD_DONE`` or
                                                ``EST_DONE`` is set.
-Command or ``CORE_STATUS`` access while the    Completes with PSLVERR and has no effect.
-core is in reset (``STATUS.CORE_RESET``)
+Access to ``CMD`` or ``CORE_STATUS`` while     Every such access, read or write, with or without command
+``STATUS.CORE_RESET`` reads 1                  bits, completes with PSLVERR and has no effect.
 Core reset while a command write is held       The request is withdrawn and the write completes with
-                                               PSLVERR. The command has no effect.
+                                               PSLVERR. The command has no effect. A write whose command
+                                               the core captured before its reset may still complete
+                                               OKAY up to 5 ``pclk`` cycles after ``rst_n`` falls, and
+                                               the reset cancels the command.
+W1C clear of an ``IRQ_STATUS`` bit and the     An event that arrives in the cycle of its bit's clear
+bit's event in one ``pclk`` cycle              leaves the bit set.
 Refill write and sweep read on one bank        The sweep read goes first; the refill write takes a cycle
                                                in which that bank is not read. The two never conflict
                                                on a word, since a chunk's slot is reused only after every
@@ -235,8 +256,11 @@ Refill write and sweep read on one bank        The sweep read goes first; the re
 Two read streams on AXI                        The four streams share one AR channel in round-robin order
                                                and return data by ID. While the capture buffer of the R
                                                channel is full, RREADY is low. Every stream drains its
-                                               data without waiting for another stream, so a stall is
-                                               always short and never a deadlock.
+                                               data without waiting for another stream. At three lanes
+                                               RREADY stays low for at most 7 ``clk`` cycles while data
+                                               waits. The longest wait is a window refill beat's, for a
+                                               refill entry whose bank writes fit between the sweep's
+                                               reads.
 Two write streams on AXI                       Bursts are granted in round-robin order, one at a time;
                                                the W beats of a burst are never interleaved with another.
 Error response (RRESP or BRESP not OKAY)       The data is used as returned, the engine completes its

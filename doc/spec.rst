@@ -193,11 +193,14 @@ Field sequencing
 
 A field is started by each synchronized rising edge of ``field_start`` while the
 warp is enabled (``CTRL.WARP_EN``). The field counter is 0 while the warp is
-disabled and counts every start, wrapping after 5. The frame descriptor is
+disabled and counts every start, wrapping after 5, so the first counted start
+after the warp is enabled is field 0. Clearing ``WARP_EN`` stops the counting
+of starts, and a field already started completes. The frame descriptor is
 written by software into the pending registers and committed by the
 ``COMMIT_FRAME`` command, which copies it into the core's pending descriptor. A
 counted start of field 0 moves a committed pending descriptor into the frame
-register. Each warp copies the frame register when it starts. A frame
+register, and a field 0 that takes the pending descriptor this way is warped
+with it. Each warp copies the frame register when it starts. A frame
 register with a zero width or height holds no block, so such a field makes no
 AXI transfer and ends at its start, with the field done event.
 
@@ -205,10 +208,11 @@ The synchronizer and edge register of ``field_start`` reset high, so a strobe
 that is high when the core reset ends starts no field until it falls and
 rises again.
 
-A start that arrives while a field is being warped is counted and flagged (the
-overrun event and the overrun count). The running field completes and the late
-field is skipped, but the field counter still advances and a field-0 start still
-moves the pending descriptor.
+A field is being warped from its start until its last write response has
+returned. A start that arrives while a field is being warped is counted and
+flagged (the overrun event and the overrun count). The running field completes
+and the late field is skipped, but the field counter still advances and a
+field-0 start still moves the pending descriptor.
 
 Displacement and resampling
 ---------------------------
@@ -312,13 +316,20 @@ Reset               Effect
                     transfers are dropped (the interconnect is reset with
                     ``rst_n``), and the AXI outputs are held idle. The APB side
                     keeps its registers, shows ``STATUS.CORE_RESET``, withdraws a
-                    command in flight and completes it with PSLVERR, and answers
-                    every command or core status access with PSLVERR until the
-                    core is out of reset.
+                    command in flight and completes it with PSLVERR unless the
+                    core captured it before its reset (see Requests that meet
+                    in the interface specification), and answers every access
+                    to ``CMD`` or ``CORE_STATUS`` with PSLVERR until the core is
+                    out of reset. ``CORE_STATUS`` then reads 0 until the core
+                    reports again.
 ``presetn`` alone   The registers return to their reset values, ``irq`` falls and
                     ``pready`` stays low. The core keeps running any estimation or
                     field already started, drops the events it cannot deliver and
                     accepts no new command until the APB side is out of reset.
+                    ``EST_BUSY``, ``WARP_BUSY`` and ``FRAME_PENDING`` then show
+                    the core's state, and ``FIELD`` and ``OVERRUN_COUNT`` read 0
+                    until the core's next field start or overrun brings its
+                    own values.
 Both                Every flip-flop with a reset returns to its reset value.
 ==================  ==============================================================
 
@@ -724,7 +735,7 @@ Source-tile ring          70.1, 71.5 ps    +196.7 ps       +22.7 ps
 The corner-turn memories, whose write data come straight from the slicer's
 staging row, keep the least hold slack. The forward window banks hold about 10 ps more hold
 slack than setup slack, so a later branch there would even the two sides.
-With the write data from registers, on the signed-off layout of release
+With the write data from registers, on the layout of release
 1.0.1 (run ``rebuild-d``, sign-off's extraction), the worst input setup of
 the window banks is +124.1 ps (forward) and +66.4 ps (backward) at SS, and
 the worst input hold +33.9 and +15.2 ps at FF.
@@ -850,7 +861,7 @@ Hierarchy
 ``mce_est_engine`` holds ``mce_est_seq``, ``mce_window``, ``mce_sad`` (with
 ``LANES`` copies of ``mce_sad_lane``) and ``mce_vsel``. ``mce_warp_engine`` holds
 ``mce_warp_seq``, ``mce_warp`` and ``mce_slicer``. ``LANES`` is a parameter of
-``mce`` and of ``mce_est_engine``, 4 by default.
+``mce``, 3 by default, which passes it to ``mce_est_engine``.
 
 Every core module takes ``clk``, the synchronized active-low reset ``rst_n`` and
 ``scan_en`` (for its clock gates). Pulses are one ``clk`` cycle wide. Addresses

@@ -992,12 +992,17 @@ activity for power.
 Resets and crossings
 --------------------
 
-Every run checks that no port accepts a transfer in reset: ``pready`` and
-``irq`` stay low from the fourth ``pclk`` edge of ``presetn``, and the AXI
-valid and ready outputs stay low from the fifth ``clk`` edge of ``rst_n``. The
-table gives the run that covers each reset case of the requirements. Run
-names are those of the sign-off command, and every reset named "minimum" lasts
-exactly 64 ns.
+Every run checks that no port accepts a transfer in reset. The AXI valid and
+ready outputs (``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready``) must be low at every ``clk`` edge at
+which ``rst_n`` is low, and ``pready`` at every ``pclk`` edge at which
+``presetn`` is low, from the first edge of each reset. Only the power-up state
+before any clock edge has met the reset is left out, because the outputs then
+come from the start state. The Resets section requires only that ``irq``
+falls, and ``irq`` is checked low from the fourth ``pclk`` edge of
+``presetn``. The table gives the run that covers each reset case of the
+requirements. Run names are those of the sign-off command, and every reset
+named "minimum" lasts exactly 64 ns.
 
 =====================================  ============================  ==========================================================
 Case                                   Run                           What the run does
@@ -1048,13 +1053,51 @@ handshake                                                            ``clk`` cyc
                                                                      after its field done event: the event comes at most
                                                                      once, nothing moves after the reset, and the next
                                                                      field's event comes
+``rst_n`` with transfers waiting       ``test=reset_alone``          ``rst_n`` (64 ns) at 0.1, 0.3, 0.5, 0.7 and 0.9 of a
+                                                                     ``clk`` period after an edge at which a read waits
+                                                                     for ARREADY, a write for AWREADY or WREADY, and
+                                                                     RREADY and BREADY are high
+``presetn`` in an access phase         ``test=reset_alone``          ``presetn`` 1, 4 and 7 ns into the access phase of a
+                                                                     read, which does not complete
+``field_start`` high through           ``test=reset_alone``          ``field_start`` high when ``rst_n`` (64 ns) ends,
+``rst_n``                                                            once after starting field 0 and once risen during
+                                                                     the reset: for 3 us no AXI transfer, event or busy
+                                                                     bit, and ``FIELD`` 0 with ``FRAME_PENDING`` kept;
+                                                                     the next rising edge starts field 0 with the
+                                                                     committed frame
+Held field number and overrun          ``test=reset_cross``          ``rst_n`` (64 ns) 0 to 44 ns after the rise of
+count under ``rst_n``                                                ``field_start``, in 1 ns steps, for the start of
+                                                                     field 2 and for the second late start of a field 0.
+                                                                     ``CORE_STATUS`` is read every third ``pclk`` cycle,
+                                                                     at a phase that turns with the step, until it
+                                                                     returns PSLVERR. Every read answered OKAY shows
+                                                                     ``FIELD`` 1 or 2 (``OVERRUN_COUNT`` 1 or 2), and the
+                                                                     new value is read in some steps
+=====================================  ============================  ==========================================================
+
+Engine cases
+------------
+
+=====================================  ============================  ==========================================================
+Case                                   Run                           What the run does
+=====================================  ============================  ==========================================================
+Frame with no block                    ``test=registers``            a field from the frame register as reset (all zero),
+                                                                     ``START_EST`` with ``WIDTH`` 0 and with ``HEIGHT`` 0,
+                                                                     and field 0 of a committed frame with ``HEIGHT`` 0:
+                                                                     not busy four ``pclk`` cycles later, the done event
+                                                                     set, and no AXI transfer for 2 us
+WREADY held after the fifth beat       both ``test=stalls`` runs     in a quarter of the plane bursts WREADY is low for
+                                                                     90 ``clk`` cycles after the fifth beat and high to
+                                                                     the last, on top of the random stalls; the slicer's
+                                                                     assertions hold and every plane word equals the
+                                                                     model's
 =====================================  ============================  ==========================================================
 
 The sign-off command also repeats every run on the synthesized and the routed
 netlists from three random starts and from all ones. Not covered by any run:
 the other four event handshakes one cycle at a time (they are the same
 generated logic as field done), the synchronized status levels, and a
-``field_start`` edge against the resets.
+``field_start`` edge against ``presetn``.
 
 Known limitations
 =================

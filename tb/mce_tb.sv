@@ -1038,6 +1038,107 @@ module mce_tb;
     quiet_window(3000.0, "strobe with the warp disabled");
     polling = 0;
     expect_true(est_done == 1 && field_done == 1, $sformatf("%0d estimation and %0d field events", est_done, field_done));
+
+    // rst_n at five phases of clk while a read and a write wait
+    program_regs(0);
+    reg_write(RegCtrl, 32'h1);
+    for (int phase = 1; phase < 10; phase += 2) reset_in_flight(0.1 * phase);
+
+    // presetn in the access phase of a read
+    for (int phase = 0; phase < 3; phase++) begin
+      fork
+        u_apb.access(1'b0, RegId, 32'h0, 4'h0, value, error, done);
+        begin
+          @(posedge pready);
+          #(1.0 + 3.0 * phase);
+          presetn = 1'b0;
+        end
+      join
+      expect_true(!done, $sformatf("read completed although presetn fell %0.1f ns into its access phase", 1.0 + 3.0 * phase));
+      #(reset_min_ns);
+      presetn = 1'b1;
+    end
+
+    for (int variant = 0; variant < 2; variant++) strobe_through_reset(variant);
+  endtask
+
+  // rst_n while a read waits for ARREADY, a write waits and RREADY and BREADY are high
+  task automatic reset_in_flight(real fraction);
+    int waited;
+    bit waiting;
+
+    core_ready(2000.0);
+    u_check.clear_counts();
+    command_ok(StartEst);
+    command_ok(CommitFrame);
+    u_field.pulse();
+
+    // stalls on every channel until a cycle has both waiting
+    u_dram.ar_stall = 50;
+    u_dram.aw_stall = 50;
+    u_dram.w_stall = 50;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns * fraction);
+      waiting = arvalid && !arready && rready && bready && (awvalid && !awready || wvalid && !wready);
+      waited++;
+    end while (!waiting && waited < 20000);
+    expect_true(waiting, $sformatf("no read and write waiting before rst_n: ARVALID %0d ARREADY %0d RREADY %0d BREADY %0d AWVALID %0d WVALID %0d",
+                                   arvalid, arready, rready, bready, awvalid, wvalid));
+    rst_n = 1'b0;
+    #(reset_min_ns);
+    rst_n = 1'b1;
+    u_dram.ar_stall = 0;
+    u_dram.aw_stall = 0;
+    u_dram.w_stall = 0;
+    $display("rst_n %0.1f ns after a clk edge, %0d cycles into the traffic, with a read and a write waiting",
+             period_ns * fraction, waited);
+  endtask
+
+  // field_start high when rst_n ends, having started field 0 before it or risen during it
+  task automatic strobe_through_reset(int variant);
+    logic [31:0] status;
+    string what;
+
+    what = variant == 0 ? "strobe held high through rst_n" : "strobe risen during rst_n";
+    u_check.clear_counts();
+    tiny_program();
+    reg_write(RegCtrl, 32'h1);
+    core_ready(2000.0);
+    clear_events();
+    command_ok(CommitFrame);
+    if (variant == 0) begin
+      u_field.rise();
+      wait_field(1, 4000.0 * period_ns + 3000.0);
+      #(0.37);
+      rst_n = 1'b0;
+      #(reset_min_ns);
+    end else begin
+      #(0.37);
+      rst_n = 1'b0;
+      #(20.0);
+      u_field.rise();
+      #(reset_min_ns);
+    end
+    rst_n = 1'b1;
+
+    // no field until the strobe falls and rises again
+    core_ready(2000.0);
+    command_ok(CommitFrame);
+    u_check.clear_counts();
+    clear_events();
+    quiet_window(3000.0, what);
+    reg_read(RegCoreStatus, status);
+    expect_true(status[6:0] == 7'h04, $sformatf("%s: CORE_STATUS %h, expected FIELD 0 and FRAME_PENDING", what, status));
+    u_field.fall();
+    u_field.rise();
+    wait_field(1, 4000.0 * period_ns + 3000.0);
+    expect_true(u_check.tag_bursts[1] == 1, $sformatf("%s: field 0 wrote %0d bursts after the next rising edge, expected 1",
+                                                      what, u_check.tag_bursts[1]));
+    reg_read(RegCoreStatus, status);
+    expect_true(status[6:0] == 7'h00, $sformatf("%s: CORE_STATUS %h after field 0", what, status));
+    u_field.fall();
   endtask
 
   // a reset of one or both domains at a given clk cycle of a START_EST handshake
@@ -1140,7 +1241,7 @@ module mce_tb;
         while ($realtime < stop_at) @(posedge clk);
         stop = 1;
         u_apb.cancel = 1;
-        #(period_ns * 0.01 * $urandom_range(99));
+        #(period_ns * 0.01 * (1 + $urandom_range(98)));
         if (debug) $display("%0.1f ns: reset asserted", $realtime);
         if (kind != 1) rst_n = 1'b0;
         if (kind != 0) presetn = 1'b0;
@@ -1261,6 +1362,21 @@ module mce_tb;
     reg_check(RegCoreStatus, 32'h0);
     reg_check(RegCmd, 32'h0);
     check_reset_values("after reset");
+
+    // frames with no block, the first from the frame register as reset
+    reg_write(RegCtrl, 32'h1);
+    empty_frame(1, "field from the frame register after reset");
+    reg_write(RegFrameSize, 32'h0008_0000);
+    empty_frame(0, "START_EST with WIDTH 0");
+    reg_write(RegFrameSize, 32'h0000_0001);
+    empty_frame(0, "START_EST with HEIGHT 0");
+    reg_write(RegCtrl, 32'h0);
+    reg_write(RegCtrl, 32'h1);
+    command_ok(CommitFrame);
+    empty_frame(1, "field 0 of a committed frame with HEIGHT 0");
+    reg_check(RegCoreStatus, 32'h0, 32'h4);
+    reg_write(RegCtrl, 32'h0);
+    reg_write(RegFrameSize, reset_value(RegFrameSize));
 
     // masks and byte strobes
     for (int offset = 0; offset <= 'h84; offset += 4) begin
@@ -1455,6 +1571,27 @@ module mce_tb;
     expect_true(done && !error && value == 32'h0, $sformatf("access held across presetn read %h (error %0d)", value, error));
   endtask
 
+  // an estimation or field of an empty frame ends at its start with its event and no AXI transfer
+  task automatic empty_frame(bit field, string what);
+    logic [31:0] value;
+    longint reads;
+    longint writes;
+
+    reads = u_check.ar_bursts;
+    writes = u_check.aw_bursts;
+    if (field) u_field.pulse();
+    else command_ok(StartEst);
+    repeat (4) @(posedge pclk);
+    reg_read(RegCoreStatus, value);
+    expect_true(value[1:0] == 0, $sformatf("%s: CORE_STATUS %h still busy", what, value));
+    reg_read(RegIrqStatus, value);
+    expect_true(value == {28'h0, field ? FieldDone : EstDone}, $sformatf("%s: IRQ_STATUS %h", what, value));
+    reg_write(RegIrqStatus, 32'hF);
+    quiet_window(2000.0, what);
+    expect_true(u_check.ar_bursts == reads && u_check.aw_bursts == writes,
+                $sformatf("%s: %0d read and %0d write bursts", what, u_check.ar_bursts - reads, u_check.aw_bursts - writes));
+  endtask
+
   // field done events, polled through resets; an access that presetn cuts short is dropped
   int field_events = 0;
   bit event_polling = 0;
@@ -1630,6 +1767,98 @@ module mce_tb;
     end
     reset_during_event(-1, 0, delivered);
     expect_true(delivered, "no field done event after the last reset");
+
+    // rst_n swept over the crossing of the field number and of the overrun count
+    for (int overrun_case = 0; overrun_case < 2; overrun_case++) begin
+      taken = 0;
+      for (int offset = 0; offset <= 44; offset++) begin
+        copy_under_reset(overrun_case != 0, offset, delivered);
+        if (delivered) taken++;
+      end
+      if (overrun_case) begin
+        expect_true(taken > 0, "the new OVERRUN_COUNT never reached CORE_STATUS before the core reset");
+        $display("rst_n 0 to 44 ns after a late start: the new count read in %0d of 45 steps, at %0.0f ns", taken, $realtime);
+      end else begin
+        expect_true(taken > 0, "the new FIELD never reached CORE_STATUS before the core reset");
+        $display("rst_n 0 to 44 ns after a field start: the new field read in %0d of 45 steps, at %0.0f ns", taken, $realtime);
+      end
+    end
+    u_dram.b_latency = 2;
+  endtask
+
+  // CORE_STATUS read every third pclk cycle until the core reset shows; each read answered
+  // OKAY holds FIELD and OVERRUN_COUNT at their values before or after the start
+  task automatic watch_core_status(int lead, logic [2:0] field_before, logic [15:0] count_before,
+                                   logic [2:0] field_after, logic [15:0] count_after, string what,
+                                   output bit changed);
+    logic [31:0] value;
+    logic error;
+    bit done;
+    int reads;
+
+    changed = 0;
+    reads = 0;
+    repeat (lead) @(posedge pclk);
+    do begin
+      u_apb.access(1'b0, RegCoreStatus, 32'h0, 4'h0, value, error, done);
+      reads++;
+      if (!error) begin
+        expect_true((value[6:4] == field_before || value[6:4] == field_after)
+                    && (value[31:16] == count_before || value[31:16] == count_after),
+                    $sformatf("%s: CORE_STATUS %h, FIELD %0d or %0d and OVERRUN_COUNT %0d or %0d expected", what, value,
+                              field_before, field_after, count_before, count_after));
+        if (value[6:4] == field_after && value[31:16] == count_after) changed = 1;
+      end
+    end while (!error && reads < 40);
+    expect_true(error, $sformatf("%s: CORE_STATUS never refused during the core reset", what));
+  endtask
+
+  // field 2 started, or field 0 overrun for the second time, with rst_n falling offset ns after the strobe
+  task automatic copy_under_reset(bit overrun_case, int offset, output bit changed);
+    logic [31:0] status;
+    string what;
+
+    if (overrun_case) what = $sformatf("rst_n %0d ns after the second late start", offset);
+    else what = $sformatf("rst_n %0d ns after the start of field 2", offset);
+    core_ready(2000.0);
+    clear_events();
+    u_check.clear_counts();
+    command_ok(CommitFrame);
+    polling = 1;
+    if (overrun_case) begin
+      u_dram.b_latency = 600;
+      u_field.pulse();
+      u_field.pulse();
+      settle(150.0);
+    end else begin
+      u_field.pulse();
+      wait_field(1, 4000.0 * period_ns + 3000.0);
+      u_field.pulse();
+      wait_field(2, 4000.0 * period_ns + 3000.0);
+    end
+    polling = 0;
+    reg_read(RegCoreStatus, status);
+    expect_true(status[31:16] == 16'(overrun_case) && status[6:4] == (overrun_case ? 3'd0 : 3'd1),
+                $sformatf("%s: CORE_STATUS %h before the start", what, status));
+
+    // The reads begin offset mod 3 pclk cycles late, so that over the sweep
+    // every pclk edge around the copy of the new value is sampled.
+    @(posedge pclk);
+    fork
+      if (overrun_case) watch_core_status(offset % 3, 3'd0, 16'd1, 3'd0, 16'd2, what, changed);
+      else watch_core_status(offset % 3, 3'd1, 16'd0, 3'd2, 16'd0, what, changed);
+      begin
+        repeat (2) @(posedge pclk);
+        u_field.pulse();
+      end
+      begin
+        @(posedge field_start);
+        #(1.0 * offset);
+        rst_n = 1'b0;
+        #(reset_min_ns);
+        rst_n = 1'b1;
+      end
+    join
   endtask
 
   // run selection
@@ -1682,8 +1911,12 @@ module mce_tb;
         u_dram.r_error = 3;
         u_dram.b_error = 5;
         u_dram.interleave = 1;
+        u_dram.w_hold = 90;
+        u_dram.w_hold_percent = 25;
         run_case(case_list == "" ? "stress" : case_list, 0, 0, 1);
         expect_true(u_dram.read_errors > 0 && u_dram.write_errors > 0, "no error response was given");
+        expect_true(u_dram.w_holds > 0, "WREADY was never held after a fifth beat");
+        $display("WREADY held %0d times", u_dram.w_holds);
       end
       "latency": begin
         u_dram.read_latency = 500;

@@ -50,20 +50,29 @@ module mce_tb_apb (
     trace = $test$plusargs("trace_apb");
   end
 
-  // no transfer and no interrupt while the apb side is in reset
+  // no transfer while the apb side is in reset
+  // PREADY is judged from the first edge of every reset except the power-up
+  // one, when its value comes from the start state. irq falls through the
+  // synchronized reset, so it is judged from the fourth edge.
+  bit clocked = 0;
+
   always @(posedge pclk) begin
     if (presetn) active_edges++;
     else active_edges = 0;
     if (!presetn) begin
       reset_edges++;
+      if (clocked) begin
+        checks++;
+        if (pready) fail($sformatf("PREADY high at edge %0d of presetn", reset_edges));
+      end
       if (reset_edges > 3) begin
         checks++;
-        if (pready) fail("PREADY high during presetn");
         if (irq) fail("irq high during presetn");
       end
     end else begin
       reset_edges = 0;
     end
+    clocked = 1;
   end
 
   // One process performs every access, so that a call inlines to a few lines. Outputs change
@@ -111,7 +120,7 @@ module mce_tb_apb (
             result_data = prdata;
             result_error = pslverr;
             @(posedge pclk);
-            result_done = 1'b1;
+            result_done = presetn || hold_through_reset;
             end_time = $realtime;
             #1;
             break;

@@ -66,6 +66,7 @@ module mce_tb_axi_check (
   longint b_responses = 0;
   longint tag_bursts [16] = '{default: 0};
   longint reset_cycles = 0;
+  bit clocked = 0;
   realtime first_read_time = 0;
   bit read_seen = 0;
 
@@ -155,10 +156,11 @@ module mce_tb_axi_check (
       ar_held <= 1'b0;
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      // the synchronized reset takes two edges and the output flops one more
-      if (reset_cycles > 4) begin
+      // every edge of the reset but the power-up one, whose outputs come from the start state
+      if (clocked) begin
         note(!arvalid && !rready && !awvalid && !wvalid && !bready,
-             "a valid or ready output is high during rst_n");
+             $sformatf("at edge %0d of rst_n ARVALID %0d RREADY %0d AWVALID %0d WVALID %0d BREADY %0d",
+                       reset_cycles, arvalid, rready, awvalid, wvalid, bready));
       end
     end else begin
       reset_cycles = 0;
@@ -269,6 +271,7 @@ module mce_tb_axi_check (
         else write_outstanding[bid]--;
       end
     end
+    clocked = 1;
   end
 
   function automatic bit quiet();

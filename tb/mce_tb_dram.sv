@@ -49,6 +49,13 @@ module mce_tb_dram (
   int b_latency = 2;
   bit interleave = 0;
 
+  // WREADY held low for w_hold cycles after beat w_hold_beat of a burst, in
+  // w_hold_percent of the bursts, and high from then to the burst's end
+  int w_hold = 0;
+  int w_hold_beat = 5;
+  int w_hold_percent = 0;
+  int w_holds = 0;
+
   int read_errors = 0;
   int write_errors = 0;
 
@@ -82,6 +89,9 @@ module mce_tb_dram (
   response_t    responses [$];
   int           read_progress [4] = '{default: 0};
   int           write_progress = 0;
+  int           burst_beats = 0;
+  int           hold_left = 0;
+  bit           hold_open = 0;
   longint       now = 0;
 
   function automatic bit chance(int percent);
@@ -184,6 +194,9 @@ module mce_tb_dram (
       write_beats.delete();
       responses.delete();
       write_progress = 0;
+      burst_beats = 0;
+      hold_left = 0;
+      hold_open = 0;
       awready <= 1'b0;
       wready <= 1'b0;
       bvalid <= 1'b0;
@@ -196,8 +209,20 @@ module mce_tb_dram (
       awready <= !chance(aw_stall);
       if (wvalid && wready) begin
         write_beats.push_back('{wdata, wstrb});
+        burst_beats = wlast ? 0 : burst_beats + 1;
+        if (wlast) hold_open = 0;
+        if (w_hold > 0 && burst_beats == w_hold_beat && chance(w_hold_percent)) begin
+          hold_left = w_hold;
+          hold_open = 1;
+          w_holds++;
+        end
       end
-      wready <= !chance(w_stall);
+      if (hold_left > 0) begin
+        hold_left--;
+        wready <= 1'b0;
+      end else begin
+        wready <= hold_open || !chance(w_stall);
+      end
 
       while (writes.size() > 0 && write_beats.size() > 0) begin
         data = write_beats.pop_front();

@@ -4,8 +4,8 @@ source [file dirname [info script]]/clock_leaves.tcl
 source [file dirname [info script]]/eco_common.tcl
 
 # Clock repeaters on the repaired, routed database
-# A register clock pin whose slew at SS on the extracted wires is over
-# target gets a repeater half way between its leaf driver and itself; the
+# A clock tree pin whose slew at SS on the extracted wires is over target
+# gets a repeater half way between its net's driver and itself; the
 # loads within 10 um of that pin move to the repeater with it. In run close-c
 # the clock pin of u_est.u_window.g_entry[1].field_q[0] read 67.8 ps at TT in
 # sign-off (limit 60) and 71.7 ps at SS: it stands 81 um from its BUFx24
@@ -13,6 +13,10 @@ source [file dirname [info script]]/eco_common.tcl
 # delay, so each half reads far under the target.
 # 63 ps at SS: on the pin above, SS read 1.06 times TT, so 60 ps at TT is
 # about 63.5 ps at SS.
+# Trunk nets are treated alike, with a repeater of their driver's cell, since
+# the tree's limit is 70 ps at every pin: in run mend-a the root net
+# clknet_0_clk_regs ran 80 um on M5 to a split buffer 118 um from its
+# driver, whose input read 116.6 ps at SS.
 set target 63.0
 set repeater_cell BUFx8_ASAP7_75t_L
 set group_um 10.0
@@ -49,14 +53,11 @@ proc pin_xy {pin} {
   return [list $x $y]
 }
 
-set master [[ord::get_db] findMaster $repeater_cell]
+set leaf_master [[ord::get_db] findMaster $repeater_cell]
 set repeaters {}
 set touched [dict create]
 set count 0
 foreach net [clock_nets] {
-  if {![is_leaf_net $net]} {
-    continue
-  }
   set worst_pin NULL
   set worst 0.0
   set driver_pin NULL
@@ -86,6 +87,10 @@ foreach net [clock_nets] {
       lappend group $pin
     }
   }
+  set master [[$driver_pin getInst] getMaster]
+  if {[is_leaf_net $net] || ![string match BUF* [$master getName]]} {
+    set master $leaf_master
+  }
   set name clkbuf_repeat_$count
   set repeater [odb::dbInst_create $block $master $name]
   $repeater setLocation [expr {($driver_x + $far_x) / 2 - [$master getWidth] / 2}] \
@@ -109,7 +114,7 @@ foreach net [clock_nets] {
   incr count
 }
 if {$count == 0} {
-  puts "eco: nothing to repair, no register clock pin over $target ps at SS"
+  puts "eco: nothing to repair, no clock tree pin over $target ps at SS"
   exit 0
 }
 

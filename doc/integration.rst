@@ -16,7 +16,12 @@ from an empty build folder) gave SIGNOFF PASS from the sign-off command, but
 the project's clock layer check fails on it, so ``make signoff`` ends with an
 error. On that layout 1,439 wire shapes on 137 trunk and 72 leaf nets are off
 their layers, where the plan keeps the trunk on M6-M7 and the leaves on M2-M5.
-Every figure below names the run that made it.
+The RTL after release 1.0.1 mends five faults, among them the reset
+gating of the port handshakes described under Port budgets. Its layout (run
+``mend-a``) gave SIGNOFF PASS but fails the project's clock slew check
+(116.6 ps at SS on two inputs of the root net's loads, limit 70) and the
+clock layer check, so it is not signed off and no hand-off views were made
+from it. Every figure below names the run that made it.
 
 Pins
 ====
@@ -156,7 +161,11 @@ APB inputs, ``prdata``, ``pready``,     both    ``pclk``    5.0 ns    5.0 ns
 
 ``rst_n``, ``presetn`` and ``field_start`` are synchronized inside the block.
 Their path from the pin to the first flop is bounded to 1.0 ns, and hold is
-not checked on them. ``m_axi_arready``, ``m_axi_awready`` and
+not checked on them. ``rst_n`` also gates the five AXI valid and ready
+outputs, and ``presetn`` gates ``pready``, so these outputs fall through a
+gate as soon as their reset pin falls. The path from ``rst_n`` is bounded to
+1.0 ns less the outputs' 450 ps budget, and the path from ``presetn`` to
+``pready`` to 10 ns less its 5.0 ns budget. ``m_axi_arready``, ``m_axi_awready`` and
 ``m_axi_wready`` are not registered at the pin. Each drives the load enables
 of its channel's two-entry output register, so the 400 ps budget is what the
 interconnect may use for them. ``m_axi_rlast`` is not used, and the low five

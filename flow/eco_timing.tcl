@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/leaf_guides.tcl
 source [file dirname [info script]]/eco_edit.tcl
 
 # Timing round on a routed database

@@ -129,6 +129,13 @@ clkwin-a            3      trunk route         n/a       n/a       n/a        n/
 clkwin-b            3      trunk route         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
 clkwin-b            3      signal pass         n/a       n/a       n/a        n/a       0     n/a          ``route_windows.rst``
 clkwin-b            3      leaf pass           n/a       n/a       n/a        n/a       open  n/a          ``route_windows.rst``
+mend-a              3      detailed placement  +39.6     0         -12.5      n/a       n/a   12,004       ``mend_a.rst``
+mend-a              3      clock tree          +7.7      0         0.0        n/a       n/a   n/a          ``mend_a.rst``
+mend-a              3      global route        +23.7     0         +4.9       0         n/a   n/a          ``mend_a.rst``
+mend-a              3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``mend_a.rst``
+mend-a              3      repair, routed      +10.5     0         +3.8       0         0     n/a          ``mend_a.rst``
+mend-a              3      sign-off (PASS)     +10.5     0         +3.8       n/a       0     12,837       ``mend_a.rst``
+mend-a-repeat       3      clock repeater      +27.0     0         +0.1       0         0     n/a          ``mend_a.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -272,3 +279,10 @@ block. Runs ``clkwin-a`` and ``clkwin-b`` route the block's clock trunk
 alone inside pin windows, on ``rebuild-d``'s global route; their DRC column
 is the router's violations at the end of each session, and no sign-off was
 run on them.
+
+Run ``mend-a`` lays out the mended RTL with release 1.0.1's flow from an
+empty build folder on a new build host; its repair stage was finished by
+hand after its sixth routing session stopped, and its signed-off layout
+fails the project's clock slew check. Run ``mend-a-repeat`` reran the clock
+repeater stage on it with trunk nets included and stopped in its timing
+round on a script error, before routing.

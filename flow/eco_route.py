@@ -9,10 +9,15 @@ The first session routes the nets that the repair touched. Two outcomes make
 another session:
 
 - The router stops with DRT-1231, a pin without access point, on a net that
-  kept its wires through the repair. The cell of that pin is named (in
-  5_3_eco_extra.txt for the first session, as a "cell" line of
-  5_3_eco_again.txt for a later one) and the session runs again on the same
-  database, with that cell's nets routed again.
+  kept its wires through the repair. The pin is named as a "near PIN GROW"
+  line (in 5_3_eco_extra.txt for the first session, in 5_3_eco_again.txt
+  for a later one), and the session runs again on the same database with
+  every net that has a wire within GROW um of that pin routed again, the
+  pin's own net among them. GROW starts at 1 um and doubles each time the
+  same pin stops the router again, up to 4 um. In run mend-a five sessions
+  stopped on pins of one SRAM bank (three on its rd_out pins) while only the
+  pin's cell was named; routing the 46 nets within 1 um of the last pin
+  again routed clean.
 - The router ends with violations (a session writes its routed database to
   5_3_eco_partial.odb then). The nets of each violation, on both sides, are
   written as "net" lines to 5_3_eco_again.txt, and the next session starts
@@ -22,8 +27,8 @@ another session:
 
 An empty list of nets passes the edited database through unchanged. At
 most --attempts sessions run. Any other failure, a DRT-1231 line that
-names no pin or names a cell already named, or a violation report that
-cannot be read ends the stage with an error.
+names no pin, a pin that stops the router again at the widest GROW, or a
+violation report that cannot be read ends the stage with an error.
 """
 import argparse
 import os
@@ -54,11 +59,32 @@ def violation_nets(report):
     return nets
 
 
-def cell_of(pin):
-    """Cell name of a pin named cell/PIN, with the router's escapes kept."""
-    if "/" not in pin:
-        raise ValueError(f"eco_route: pin {pin!r} has no cell part")
-    return pin.rsplit("/", 1)[0]
+GROW_FIRST = 1.0
+GROW_LAST = 4.0
+
+
+def near_lines(lines, pins):
+    """The lines with a "near PIN GROW" line for each pin that stopped the router.
+
+    A pin named before gets twice its last GROW; None when a pin was named
+    at GROW_LAST already. Other lines are kept.
+    """
+    grown = {}
+    for line in lines:
+        if line.startswith("near "):
+            pin, grow = line[5:].rsplit(" ", 1)
+            grown[pin] = max(grown.get(pin, 0.0), float(grow))
+    kept = [line for line in lines if not line.startswith("near ")]
+    for pin in pins:
+        if "/" not in pin:
+            raise ValueError(f"eco_route: pin {pin!r} has no cell part")
+        if pin not in grown:
+            grown[pin] = GROW_FIRST
+        elif grown[pin] >= GROW_LAST:
+            return None
+        else:
+            grown[pin] = min(2 * grown[pin], GROW_LAST)
+    return kept + [f"near {pin} {grow:g}" for pin, grow in grown.items()]
 
 
 def write_lines(path, lines):
@@ -71,7 +97,7 @@ def main():
     parser.add_argument("--flow-dir", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", required=True)
-    parser.add_argument("--attempts", type=int, default=6)
+    parser.add_argument("--attempts", type=int, default=8)
     parser.add_argument("--script", default="flow/eco_route.tcl")
     parser.add_argument("--classes", action="store_true",
                         help="route the trunk, leaf and signal nets in sessions of their own")
@@ -94,7 +120,7 @@ def main():
         shutil.copyfile(guided, os.path.join(args.flow_dir, "5_3_eco.odb"))
         print("eco_route: no net to route, the edited database passes through unchanged")
         return 0
-    cells = open(extra).read().split()
+    extra_lines = [line for line in open(extra).read().splitlines() if line.strip()]
     again_lines = [line for line in open(again).read().splitlines() if line.strip()]
     continuing = os.path.exists(partial)
     for attempt in range(1, args.attempts + 1):
@@ -140,20 +166,19 @@ def main():
         if not pins:
             print("eco_route: DRT-1231 without a pin name")
             return 1
-        named = [line.split(" ", 1)[1] for line in again_lines if line.startswith("cell ")]
-        known = named if continuing else cells
-        new = [cell_of(pin) for pin in pins if cell_of(pin) not in known]
-        if not new:
-            print(f"eco_route: DRT-1231 again on {pins} after their nets were routed again")
+        lines = again_lines if continuing else extra_lines
+        grown = near_lines(lines, pins)
+        if grown is None:
+            print(f"eco_route: DRT-1231 again on {pins} after the nets within {GROW_LAST:g} um were routed again")
             return 1
         for pin in pins:
-            print(f"eco_route: DRT-1231 on {pin}; its cell's nets are routed again")
+            print(f"eco_route: DRT-1231 on {pin}; the nets near it are routed again")
         if continuing:
-            again_lines.extend(f"cell {cell}" for cell in new)
+            again_lines = grown
             write_lines(again, again_lines)
         else:
-            cells.extend(new)
-            write_lines(extra, cells)
+            extra_lines = grown
+            write_lines(extra, extra_lines)
     print(f"eco_route: no attempt of {args.attempts} routed the repair")
     return 1
 

@@ -4,14 +4,14 @@ source [file dirname [info script]]/eco_common.tcl
 # Repair stage, routing session
 # First session (ECO_CONTINUE unset): reads the repaired database with its
 # guides (flow/eco.tcl) and routes the nets that lost their wires there and
-# the nets of the cells named in 5_3_eco_extra.txt. flow/eco_route.py names a
-# cell when the router stopped with DRT-1231 on one of its pins.
+# the nets listed in 5_3_eco_extra.txt. flow/eco_route.py lists the nets near
+# a pin on which the router stopped with DRT-1231 (eco_nets_to_route in
+# flow/eco_common.tcl).
 # Later sessions (ECO_CONTINUE=1): read the routed database that the session
 # before wrote when it ended with violations (5_3_eco_partial.odb), and route
-# again only the nets named in 5_3_eco_again.txt ("net NAME" or "cell NAME"
-# lines): the nets of the violations left, on both sides, and the nets of a
-# cell whose pin stopped the router. They are routed on their guides in the
-# repaired database. A violation against a net that kept its wires is one
+# again only the nets listed in 5_3_eco_again.txt: the nets of the violations
+# left, on both sides, and the nets near a pin that stopped the router. They
+# are routed on their guides in the repaired database. A violation against a net that kept its wires is one
 # that the router cannot mend by itself (run close-b: one M2 short after 64
 # passes), since it moves no wire of such a net.
 set continuing [expr {[info exists ::env(ECO_CONTINUE)] && $::env(ECO_CONTINUE) eq "1"}]
@@ -28,116 +28,8 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
-proc read_names {file} {
-  set names {}
-  if {[file exists $file]} {
-    set stream [open $file]
-    foreach line [split [read $stream] "\n"] {
-      set line [string trim $line]
-      if {$line ne ""} {
-        lappend names $line
-      }
-    }
-    close $stream
-  }
-  return $names
-}
-
-set routed [dict create]
-set extra 0
-set named 0
-if {$continuing} {
-  # guides of the repaired database, for the nets routed again
-  set guided [odb::dbDatabase_create]
-  odb::read_db $guided $flow_dir/5_3_eco_guided.odb
-  set guided_block [[$guided getChip] getBlock]
-  set tech [ord::get_db_tech]
-  set names {}
-  foreach line [read_names $flow_dir/5_3_eco_again.txt] {
-    # names keep their escapes, so the line is split as a string
-    set gap [string first " " $line]
-    set kind [string range $line 0 [expr {$gap - 1}]]
-    set name [string trim [string range $line [expr {$gap + 1}] end]]
-    if {$kind eq "net"} {
-      lappend names $name
-    } elseif {$kind eq "cell"} {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "eco_route: no cell $name"
-      }
-      foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend names [$net getName]
-        }
-      }
-    } else {
-      error "eco_route: unparsed line in 5_3_eco_again.txt: $line"
-    }
-  }
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco_route: no net $name"
-    }
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $routed $name]} {
-      continue
-    }
-    set source [$guided_block findNet $name]
-    if {$source eq "NULL" || [llength [$source getGuides]] == 0} {
-      error "eco_route: net $name has no guides in the repaired database"
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach guide [$source getGuides] {
-      set via [$guide getViaLayer]
-      if {$via ne "NULL"} {
-        set via [$tech findLayer [$via getName]]
-      }
-      odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via \
-        [$guide getBox] [$guide isCongested]
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set routed $name 1
-    incr named
-  }
-  odb::dbDatabase_destroy $guided
-  check {[dict size $routed] > 0} "the session names nets to route again ([dict size $routed])"
-} else {
-  set routed [dict create]
-  foreach name [read_names $flow_dir/5_3_eco_nets.txt] {
-    if {[$block findNet $name] eq "NULL"} {
-      error "eco_route: no net $name (5_3_eco_nets.txt)"
-    }
-    dict set routed $name 1
-  }
-  check {[dict size $routed] > 0} "the repair stage names the nets it changed ([dict size $routed])"
-
-  foreach name [read_names $flow_dir/5_3_eco_extra.txt] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco_route: no cell $name"
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} {
-        continue
-      }
-      if {[llength [$net getGuides]] == 0} {
-        error "eco_route: net [$net getName] of $name has no guides to route on"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set routed [$net getName] 1
-      incr extra
-    }
-  }
-}
-puts "eco: [dict size $routed] nets to route, $extra of them beside pins without access, $named named by an earlier session"
+set routed [eco_nets_to_route $block $flow_dir $continuing]
+puts "eco: [dict size $routed] nets to route, $::eco_extra of them beside pins without access, $::eco_named named by an earlier session"
 
 # Nets that keep their wires lose their guides. With guides, the router
 # routes a net again over its old wires: in run eco-b its track assignment

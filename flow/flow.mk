@@ -41,11 +41,12 @@ INPUTS_5_1_grt := $(COMMON_TCL) flow/route_global.tcl flow/report_route.tcl
 INPUTS_5_2_clock := $(COMMON_TCL) flow/route_clock.tcl flow/leaf_guides.tcl flow/clock_routing.tcl
 INPUTS_5_2_extract := $(COMMON_TCL) flow/extract.tcl
 ECO_STAGE_INPUTS := $(COMMON_TCL) flow/eco_stage.py flow/eco_common.tcl flow/eco_edit.tcl flow/eco_timing.tcl \
-	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl
+	flow/eco_route.tcl flow/eco_route.py flow/copy_guides.tcl flow/extract.tcl flow/leaf_guides.tcl \
+	flow/clock_routing.tcl
 CLOCK_WINDOWS ?= 0
 ifeq ($(CLOCK_WINDOWS),1)
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_windows.tcl flow/leaf_guides.tcl flow/clock_routing.tcl flow/route_pass.py
-ECO_STAGE_INPUTS += flow/eco_route_classes.tcl flow/clock_routing.tcl
+ECO_STAGE_INPUTS += flow/eco_route_classes.tcl
 else
 INPUTS_5_2_route := $(COMMON_TCL) flow/route_detail.tcl flow/leaf_guides.tcl
 endif

@@ -136,6 +136,9 @@ mend-a              3      detailed route      n/a       n/a       n/a        n/
 mend-a              3      repair, routed      +10.5     0         +3.8       0         0     n/a          ``mend_a.rst``
 mend-a              3      sign-off (PASS)     +10.5     0         +3.8       n/a       0     12,837       ``mend_a.rst``
 mend-a-repeat       3      clock repeater      +27.0     0         +0.1       0         0     n/a          ``mend_a.rst``
+mend-b              3      repair, routed      +10.7     0         +3.9       0         0     n/a          ``mend_b.rst``
+mend-b              3      clock repeater      +27.0     0         +5.0       0         0     n/a          ``mend_b.rst``
+mend-b              3      sign-off (PASS)     +27.0     0         +5.0       n/a       0     12,838       ``mend_b.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -286,3 +289,10 @@ hand after its sixth routing session stopped, and its signed-off layout
 fails the project's clock slew check. Run ``mend-a-repeat`` reran the clock
 repeater stage on it with trunk nets included and stopped in its timing
 round on a script error, before routing.
+
+Run ``mend-b`` is ``make NUM_CORES=12 gds`` in ``mend-a``'s build folder
+from commit ``063889c``, whose repair stages route again the nets near a
+pin without access point; make started at the repair stage, which ran
+through without a step by hand, and the clock repeater stage put one
+repeater on the root net. Its layout gave SIGNOFF PASS and passes the
+project's clock slew check; the clock layer check fails.

@@ -43,6 +43,7 @@ test:
 # unit tests of flow code that runs without a layout
 flow-unit:
 	tclsh flow/tests/clock_windows_test.tcl
+	$(PYTHON) flow/tests/eco_route_test.py
 
 # whole sign-off of the routed block, then the project's own checks; every
 # part runs, and any failure fails the target. SIGNOFF_ARGS=--record writes

@@ -13,6 +13,8 @@ GROUPS = [
     ("irq", r"^irq$"),
     ("scan", r"^scan_(in|out)\["),
 ]
+# inputs whose combinational arcs to outputs the early copy keeps unchanged
+RESET_PINS = ("rst_n", "presetn")
 FIGURES = [
     ("setup", "input", 3, max),
     ("hold", "input", 4, max),
@@ -72,13 +74,19 @@ def early_copy(model, shifts, output):
     lines = text.replace(library.group(0), f"library ({library.group(1)}_early)", 1).split("\n")
     port = None
     timing_type = None
+    related = None
     table = None
     moved = set()
+    kept = set()
     for index, line in enumerate(lines):
         stripped = line.strip()
         match = re.match(r'pin\("(.+)"\) \{$', stripped)
         if match:
             port = match.group(1)
+            continue
+        match = re.match(r'related_pin : "(.+)";', stripped)
+        if match:
+            related = match.group(1)
             continue
         match = re.match(r"timing_type : (\w+);", stripped)
         if match:
@@ -91,7 +99,15 @@ def early_copy(model, shifts, output):
         if not stripped.startswith("values(") or table not in ("cell_rise", "cell_fall"):
             continue
         if timing_type == "combinational":
-            sys.exit(f"handoff_model: {model}: {port} has a combinational arc, which the early copy does not cover")
+            # The reset pins gate the AXI valid and ready outputs and pready.
+            # The SDC checks no hold from them (set_false_path -hold), so
+            # the early copy keeps these arcs' late delays; any other
+            # combinational arc is refused.
+            if related not in RESET_PINS:
+                sys.exit(f"handoff_model: {model}: {port} has a combinational arc from {related}, "
+                         "which the early copy does not cover")
+            kept.add(f"{related}->{port}")
+            continue
         if timing_type not in ("rising_edge", "falling_edge"):
             continue
         if port not in offsets:
@@ -103,7 +119,8 @@ def early_copy(model, shifts, output):
         moved.add(port)
     with open(output, "w", encoding="ascii") as stream:
         stream.write("\n".join(lines))
-    print(f"handoff_model: {output}, clock-to-output of {len(moved)} outputs moved to their early arrival")
+    print(f"handoff_model: {output}, clock-to-output of {len(moved)} outputs moved to their early arrival; "
+          f"{len(kept)} reset-to-output arcs kept at their late delay")
     return 0
 
 

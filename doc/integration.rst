@@ -18,10 +18,15 @@ error. On that layout 1,439 wire shapes on 137 trunk and 72 leaf nets are off
 their layers, where the plan keeps the trunk on M6-M7 and the leaves on M2-M5.
 The RTL after release 1.0.1 mends five faults, among them the reset
 gating of the port handshakes described under Port budgets. Its layout (run
-``mend-a``) gave SIGNOFF PASS but fails the project's clock slew check
-(116.6 ps at SS on two inputs of the root net's loads, limit 70) and the
-clock layer check, so it is not signed off and no hand-off views were made
-from it. Every figure below names the run that made it.
+``mend-b``) gave SIGNOFF PASS (setup +27.0 ps at SS, hold +5.0 ps at FF)
+and passes the project's clock slew check (55.4 ps at SS), but the clock
+layer check fails on it too (1,536 shapes on 137 trunk and 57 leaf nets),
+so it is not signed off either. Its hand-off views (run ``handoff-mend-b``)
+passed the model checks at SS and FF, every group within 5 ps; their models
+also hold a combinational arc from ``rst_n`` to each AXI valid and ready
+output and from ``presetn`` to ``pready``, kept at the late delay in the
+early copies, since no hold is checked from the reset pins. The figures
+below are release 1.0.1's unless a row names another run.
 
 Pins
 ====

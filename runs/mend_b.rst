@@ -131,4 +131,6 @@ Open after this run:
 
 - The clock layer check fails (1,536 shapes on 137 trunk and 57 leaf nets),
   so ``make signoff`` ends with an error after the SIGNOFF PASS line.
-- Not run on this layout: the ``--release`` run and ``make handoff``.
+- Not run on this layout: the ``--release`` run. ``make handoff`` and the
+  model checks ran on it as run ``handoff-mend-b`` (``model_check.rst``):
+  every group within 5 ps at SS and FF.

@@ -321,3 +321,89 @@ each rejected::
   FAIL: obstruction covers the die on M3: [(0.0, 10.0, 248.67, 165.78)]
   FAIL: build/handoff/broken/mce_func.sdc sources no script and names no installed path
   FAIL: func constraints as written match the originals in clocks, set-up warnings and port slack at both corners (1 differ)
+
+Views of the mended RTL: run handoff-mend-b
+--------------------------------------------
+
+Run ``handoff-mend-b`` is ``make -j2 NUM_CORES=2 handoff`` on the layout of
+run ``mend-b`` (``mend_b.rst``), then ``make model-check-handoff`` at SS and
+at FF, ``make model-check-handoff-broken`` and ``make handoff-broken``, one
+after the other, at 2 threads. Its first try stopped at the SS model::
+
+  handoff_model: build/handoff/mce_SS.lib: m_axi_arvalid has a combinational arc, which the early copy does not cover
+
+The mended RTL gates the five AXI valid and ready outputs with ``rst_n`` and
+``pready`` with ``presetn``, so the model writer gives those six outputs a
+combinational arc from the reset pin. The constraints check no hold from the
+reset pins, so the early copy now keeps those arcs' late delays
+(commit ``f9f212f``) and still refuses any other combinational arc (seen on
+a copy of the SS model with ``rst_n`` renamed ``field_start`` in its arcs)::
+
+  handoff_model: build/handoff/mce_SS_early.lib, clock-to-output of 452 outputs moved to their early arrival; 6 reset-to-output arcs kept at their late delay
+
+The first try had written the abstract and the constraint files, and their
+checks passed: 834 ports with pins, the supplies on M9 only, obstructions
+over the die on M1 to M8; both constraint files read without an error or a
+warning and matched the project's constraints (func 841 items, shift
+19,409, none different). The second try wrote the models and the rest.
+
+The model check at SS::
+
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  Group      Figure                 Ports  Flat (ps)  Model (ps)  Difference  Largest at one port    Verdict
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  AXI read   setup                  262    39.9       39.0        -0.8        -1.3 m_axi_rdata[77]   within
+  AXI read   hold                   262    264.7      264.7       +0.0        +0.6 m_axi_rdata[151]  within
+  AXI read   clock-to-output        47     629.0      629.4       +0.4        +0.6 m_axi_arprot[0]   within
+  AXI read   early clock-to-output  47     452.2      452.7       +0.6        +0.8 m_axi_araddr[29]  within
+  AXI write  setup                  6      50.8       49.6        -1.2        -1.2 m_axi_wready      within
+  AXI write  hold                   6      251.1      251.2       +0.0        +0.4 m_axi_bvalid      within
+  AXI write  clock-to-output        338    643.4      643.8       +0.4        +0.9 m_axi_wdata[135]  within
+  AXI write  early clock-to-output  338    432.1      432.8       +0.7        +0.8 m_axi_wstrb[1]    within
+  APB        setup                  49     499.6      495.3       -4.3        -4.3 paddr[2]          within
+  APB        hold                   49     121.5      122.4       +0.9        +1.1 paddr[2]          within
+  APB        clock-to-output        34     398.3      399.2       +0.9        +1.1 prdata[29]        within
+  APB        early clock-to-output  34     287.0      290.6       +3.6        +3.6 pslverr           within
+  irq        clock-to-output        1      375.2      376.0       +0.8        +0.8 irq               within
+  irq        early clock-to-output  1      320.5      324.0       +3.5        +3.5 irq               within
+  scan       setup                  32     79.1       76.7        -2.5        -2.9 scan_in[31]       within
+  scan       hold                   32     281.6      282.1       +0.4        +1.6 scan_in[30]       within
+  scan       clock-to-output        32     605.3      605.9       +0.6        +1.6 scan_out[30]      within
+  scan       early clock-to-output  32     350.9      354.3       +3.4        +3.4 scan_out[31]      within
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+
+The model check at FF::
+
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  Group      Figure                 Ports  Flat (ps)  Model (ps)  Difference  Largest at one port    Verdict
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+  AXI read   setup                  262    -4.4       -4.8        -0.4        -0.9 m_axi_rdata[83]   within
+  AXI read   hold                   262    166.9      166.8       -0.0        +0.5 m_axi_rdata[88]   within
+  AXI read   clock-to-output        47     356.5      356.5       -0.1        -0.1 m_axi_araddr[18]  within
+  AXI read   early clock-to-output  47     255.8      256.1       +0.2        +0.4 m_axi_araddr[23]  within
+  AXI write  setup                  6      11.9       11.6        -0.3        -0.6 m_axi_bid         within
+  AXI write  hold                   6      159.2      159.5       +0.3        +0.3 m_axi_bvalid      within
+  AXI write  clock-to-output        338    363.6      364.0       +0.3        +0.7 m_axi_awaddr[31]  within
+  AXI write  early clock-to-output  338    245.7      245.8       +0.2        +0.5 m_axi_awaddr[5]   within
+  APB        setup                  49     248.8      246.4       -2.4        -2.9 pstrb[2]          within
+  APB        hold                   49     77.8       78.7        +1.0        +1.3 paddr[2]          within
+  APB        clock-to-output        34     212.1      212.9       +0.9        +0.9 pslverr           within
+  APB        early clock-to-output  34     155.9      157.9       +2.0        +2.1 pslverr           within
+  irq        clock-to-output        1      197.8      198.7       +0.9        +0.9 irq               within
+  irq        early clock-to-output  1      172.7      174.8       +2.1        +2.1 irq               within
+  scan       setup                  32     63.2       62.2        -1.0        -1.4 scan_in[31]       within
+  scan       hold                   32     168.5      168.6       +0.1        +1.9 scan_in[30]       within
+  scan       clock-to-output        32     341.9      342.0       +0.1        +1.3 scan_out[30]      within
+  scan       early clock-to-output  32     200.9      202.7       +1.8        +1.8 scan_out[31]      within
+  =========  =====================  =====  =========  ==========  ==========  =====================  =======
+
+Every group is within 5 ps at both corners; the largest difference at one
+port is 4.3 ps (``paddr[2]``, APB setup at SS). The model without
+``m_axi_rvalid`` and the damaged abstract, constraints and checksums were
+each rejected::
+
+  FAIL: AXI read: m_axi_rvalid has no setup time in the model
+  FAIL: every one of the 834 ports has a pin: psel
+  FAIL: obstruction covers the die on M3: [(0.0, 10.0, 248.67, 165.78)]
+  FAIL: build/handoff/broken/mce_func.sdc sources no script and names no installed path
+  FAIL: func constraints as written match the originals in clocks, set-up warnings and port slack at both corners (1 differ)

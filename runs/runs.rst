@@ -139,6 +139,7 @@ mend-a-repeat       3      clock repeater      +27.0     0         +0.1       0 
 mend-b              3      repair, routed      +10.7     0         +3.9       0         0     n/a          ``mend_b.rst``
 mend-b              3      clock repeater      +27.0     0         +5.0       0         0     n/a          ``mend_b.rst``
 mend-b              3      sign-off (PASS)     +27.0     0         +5.0       n/a       0     12,838       ``mend_b.rst``
+handoff-mend-b      3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -295,4 +296,6 @@ from commit ``063889c``, whose repair stages route again the nets near a
 pin without access point; make started at the repair stage, which ran
 through without a step by hand, and the clock repeater stage put one
 repeater on the root net. Its layout gave SIGNOFF PASS and passes the
-project's clock slew check; the clock layer check fails.
+project's clock slew check; the clock layer check fails. Run
+``handoff-mend-b`` wrote the hand-off views of that layout and ran the
+model checks.

@@ -624,8 +624,11 @@ parasitics.
 On the routed wires, two later stages see the clock slew that the routed
 wires give. The repair stage (``flow/eco.tcl``) sizes up each clock driver
 whose loads see more than 60 ps at SS on the extracted wires, and the clock
-repeater stage (``flow/eco_clock.tcl``) puts a ``BUFx8`` half way between a
-leaf driver and any register clock pin still over 63 ps at SS (60 ps at TT).
+repeater stage (``flow/eco_clock.tcl``) puts a repeater half way between a
+clock net's driver and any tree pin still over 63 ps at SS (60 ps at TT): a
+``BUFx8`` on a leaf net, a copy of the driver's cell on a trunk net. In run
+``mend-b`` it put one on the root net, whose farthest load had read
+116.6 ps at SS in run ``mend-a``; the worst tree pin then read 55.4 ps.
 
 Each of the three repair stages (repair, clock repeater, timing) runs through
 ``flow/eco_stage.py``. The stage edits the routed database, routes the nets it

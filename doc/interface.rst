@@ -166,14 +166,15 @@ Commands
 --------
 
 A write to ``CMD`` with one or both bits set is a command. It is held (PREADY
-low) until the core has captured the descriptor and acknowledged, which takes
-6 wait states at the rated clocks. Every other access completes without a wait
-state. ``START_EST`` captures ``FRAME_SIZE``, the pitches,
-``SMOOTH_SAD`` and the ``EST_*`` bases and starts one frame of estimation.
-``COMMIT_FRAME`` captures ``FRAME_SIZE``, ``PLANE_PITCH``, ``VEC_PITCH``, the
-``WARP_*`` bases, the field bases and the field times into the core's pending
-descriptor. Outside a core reset, a write to ``CMD`` with no bit set completes
-at once and does nothing.
+low) until the core has captured the descriptor and acknowledged, which takes 6
+wait states at the rated clocks. Every other access completes without a wait
+state, except one whose setup phase is sampled at the first or second rising
+``pclk`` edge after ``presetn`` rises, which takes two or one. ``START_EST``
+captures ``FRAME_SIZE``, the pitches, ``SMOOTH_SAD`` and the ``EST_*`` bases and
+starts one frame of estimation. ``COMMIT_FRAME`` captures ``FRAME_SIZE``,
+``PLANE_PITCH``, ``VEC_PITCH``, the ``WARP_*`` bases, the field bases and the
+field times into the core's pending descriptor. Outside a core reset, a write to
+``CMD`` with no bit set completes at once and does nothing.
 
 ``AXI_ATTR``, captured by every command (an ignored ``START_EST`` too), gives
 the attributes of every later request of both engines. After a core reset they
@@ -256,11 +257,11 @@ Refill write and sweep read on one bank        The sweep read goes first; the re
 Two read streams on AXI                        The four streams share one AR channel in round-robin order
                                                and return data by ID. While the capture buffer of the R
                                                channel is full, RREADY is low. Every stream drains its
-                                               data without waiting for another stream. At three lanes
-                                               RREADY stays low for at most 7 ``clk`` cycles while data
-                                               waits. The longest wait is a window refill beat's, for a
-                                               refill entry whose bank writes fit between the sweep's
-                                               reads.
+                                               data without waiting for another stream. At 3, 4, 5 and 6
+                                               lanes RREADY stays low for at most 7, 8, 12 and 21 ``clk``
+                                               cycles while data waits. The longest wait is a window
+                                               refill beat's, for a refill entry whose bank writes fit
+                                               between the sweep's reads.
 Two write streams on AXI                       Bursts are granted in round-robin order, one at a time;
                                                the W beats of a burst are never interleaved with another.
 Error response (RRESP or BRESP not OKAY)       The data is used as returned, the engine completes its

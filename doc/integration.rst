@@ -238,7 +238,9 @@ The timing of the block and of the SoC around it is signed off on graded
 copies of the kit's libraries, which ``flow/grade_libs.py`` writes at every
 build from the installed kit (``make libs``, or
 ``python3 flow/grade_libs.py --source $FLOW_HOME/platforms/asap7/lib/NLDM
---dest build/lib/asap7``). Nothing in the kit is loosened.
+--dest build/lib/asap7``). Nothing in the kit is loosened. At every corner
+the sign-off reads each SRAM view once, from these copies, in place of the
+kit's file.
 
 ================================  ==========================================
 Change in the copies              Applies to

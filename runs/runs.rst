@@ -140,6 +140,8 @@ mend-b              3      repair, routed      +10.7     0         +3.9       0 
 mend-b              3      clock repeater      +27.0     0         +5.0       0         0     n/a          ``mend_b.rst``
 mend-b              3      sign-off (PASS)     +27.0     0         +5.0       n/a       0     12,838       ``mend_b.rst``
 handoff-mend-b      3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
+once-early-a        3      early sign-off      n/a       n/a       n/a        n/a       n/a   n/a          ``liberty_once.rst``
+once-early-b        3      early sign-off      n/a       n/a       n/a        n/a       n/a   n/a          ``liberty_once.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -299,3 +301,8 @@ repeater on the root net. Its layout gave SIGNOFF PASS and passes the
 project's clock slew check; the clock layer check fails. Run
 ``handoff-mend-b`` wrote the hand-off views of that layout and ran the
 model checks.
+
+Runs ``once-early-a`` and ``once-early-b`` are early sign-off runs on the
+scan-placed database of run ``once-a``'s build, before and after the SRAM
+views were named in the macro entries of the sign-off configuration, so
+that each is read once at every corner.

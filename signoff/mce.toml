@@ -5,21 +5,28 @@ design = "design.json"
 run = "lanes3"
 stage = "6_final"
 
-# kit macros, simulated by the project's behavioural models
+# kit macros, simulated by the project's behavioural models and timed at
+# every corner by the flow's graded copy of their typical Liberty, which
+# replaces the kit's own file (the corners below list no macro Liberty, so
+# each macro cell is defined once)
 [[macro]]
 name = "fakeram7_128x64"
+lib = "build/lib/asap7/fakeram7_128x64.lib"
 model = ["sim/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/lib/asap7/fakeram7_256x32.lib"
 model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/lib/asap7/fakeram_256x64.lib"
 model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/lib/asap7/fakeram_256x128.lib"
 model = ["sim/fakeram_256x128.sv"]
 
 # modes, one constraint file each
@@ -34,15 +41,15 @@ sdc = ["constraints/mce_shift.sdc"]
 # corners from the graded library copies that the flow writes at every build
 [[corner]]
 name = "SS"
-lib = ["build/lib/asap7/asap7sc7p5t_*_LVT_SS_*.lib*", "build/lib/asap7/asap7sc7p5t_*_SLVT_SS_*.lib*", "build/lib/asap7/fakeram*.lib"]
+lib = ["build/lib/asap7/asap7sc7p5t_*_LVT_SS_*.lib*", "build/lib/asap7/asap7sc7p5t_*_SLVT_SS_*.lib*"]
 
 [[corner]]
 name = "TT"
-lib = ["build/lib/asap7/asap7sc7p5t_*_LVT_TT_*.lib*", "build/lib/asap7/asap7sc7p5t_*_SLVT_TT_*.lib*", "build/lib/asap7/fakeram*.lib"]
+lib = ["build/lib/asap7/asap7sc7p5t_*_LVT_TT_*.lib*", "build/lib/asap7/asap7sc7p5t_*_SLVT_TT_*.lib*"]
 
 [[corner]]
 name = "FF"
-lib = ["build/lib/asap7/asap7sc7p5t_*_LVT_FF_*.lib*", "build/lib/asap7/asap7sc7p5t_*_SLVT_FF_*.lib*", "build/lib/asap7/fakeram*.lib"]
+lib = ["build/lib/asap7/asap7sc7p5t_*_LVT_FF_*.lib*", "build/lib/asap7/asap7sc7p5t_*_SLVT_FF_*.lib*"]
 
 # scan flops, their enable and the chain ports come from the flow
 [[inserted]]

@@ -18,7 +18,8 @@ error. On that layout 1,439 wire shapes on 137 trunk and 72 leaf nets are off
 their layers, where the plan keeps the trunk on M6-M7 and the leaves on M2-M5.
 The RTL after release 1.0.1 mends five faults, among them the reset
 gating of the port handshakes described under Port budgets. Its layout (run
-``mend-b``) gave SIGNOFF PASS (setup +27.0 ps at SS, hold +5.0 ps at FF)
+``mend-b``, and rebuilt in run ``once-a`` with each SRAM view read once at
+every corner) gave SIGNOFF PASS (setup +27.0 ps at SS, hold +5.0 ps at FF)
 and passes the project's clock slew check (55.4 ps at SS), but the clock
 layer check fails on it too (1,536 shapes on 137 trunk and 57 leaf nets),
 so it is not signed off either. Its hand-off views (run ``handoff-mend-b``)

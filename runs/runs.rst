@@ -142,6 +142,11 @@ mend-b              3      sign-off (PASS)     +27.0     0         +5.0       n/
 handoff-mend-b      3      hand-off views      n/a       n/a       n/a        n/a       n/a   n/a          ``model_check.rst``
 once-early-a        3      early sign-off      n/a       n/a       n/a        n/a       n/a   n/a          ``liberty_once.rst``
 once-early-b        3      early sign-off      n/a       n/a       n/a        n/a       n/a   n/a          ``liberty_once.rst``
+once-a              3      global route        +23.7     0         +4.9       0         n/a   n/a          ``liberty_once.rst``
+once-a              3      detailed route      n/a       n/a       n/a        n/a       0     n/a          ``liberty_once.rst``
+once-a              3      repair, routed      +10.7     0         +3.9       0         0     n/a          ``liberty_once.rst``
+once-a              3      clock repeater      +27.0     0         +5.0       0         0     n/a          ``liberty_once.rst``
+once-a              3      sign-off (PASS)     +27.0     0         +5.0       n/a       0     12,838       ``liberty_once.rst``
 ==================  =====  ==================  ========  ========  =========  ========  ====  ===========  ========================
 
 Run ``place-l3-a`` went through the same stages at three lanes with the
@@ -306,3 +311,9 @@ Runs ``once-early-a`` and ``once-early-b`` are early sign-off runs on the
 scan-placed database of run ``once-a``'s build, before and after the SRAM
 views were named in the macro entries of the sign-off configuration, so
 that each is read once at every corner.
+
+Run ``once-a`` is ``make NUM_CORES=12 gds`` from an empty build folder on a
+new build host, then the whole sign-off with each SRAM view read once at
+every corner and the project's checks. Every stage gave the figures of
+``mend-a`` and ``mend-b``, and it gave SIGNOFF PASS; the clock layer check
+fails on it.

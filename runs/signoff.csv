@@ -9,7 +9,7 @@ mce,exceptions,16
 mce,hold_slack_ns,0.005008
 mce,max_delays_ns,11
 mce,period_ns,1
-mce,power_mw,137.375
+mce,power_mw,137.772
 mce,setup_slack_ns,0.027005
 mce,synth_cells,78028
 mce,timed_endpoints,62022
